@@ -1,0 +1,211 @@
+============================
+Pterosaur-PIMD design review
+============================
+
+The plan was reviewed before design work by readers who had no part in it, and
+again once its details were settled. Each row below is a fault shown with a
+concrete case (DR rows from the first review, R2 rows from the second), with the
+fix that went into the specification and what covers it. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - The 40-bit candidate entry could not hold its fields. A fine lag up to
+       515 needs 10 bits and P = I16² + Q16² reaches 2 x 32,767², which needs 31
+       bits, so lag and power alone took 41 bits. The sort key and its tie rule
+       were undefined.
+     - high
+     - Lag in 10 bits (4 x coarse lag), power as a 14-bit fp14 code (5-bit
+       exponent, 9-bit mantissa, compares as unsigned), amplitude as 8-bit I
+       and Q. Power 0 marks an empty entry. A new entry goes below equal powers.
+     - model/test_model.py, case equal_powers (equal powers, more than 16 hits,
+       insert order checked bit-exact), tb run sorting
+     - open until the first full bench run
+   * - DR-2
+     - After the fine pass, entry 0 need not hold the strongest fine peak. A
+       source 1.5 times stronger at delay 4l+2 is halved on both neighbouring
+       coarse lags, so it ranks second in the coarse pass and first in the fine
+       pass. The divider also had no 32-bit numerator, since R2 returns only the
+       40-bit entry.
+     - high
+     - A best-peak register in the peak unit keeps the round's strongest result
+       (index, fine lag, P, both 32-bit correlations). The subtraction unit
+       works from it and retires the entry through W1. Fine windows centre on
+       the stored lag.
+     - case order_differs, tb run fine_order
+     - open until the first full bench run
+   * - DR-3
+     - Neither domain saw the other's reset. A START written while rst_core_n
+       was low completed without error and ran after the reset. presetn alone
+       during the coarse pass reset the thresholds and velocity under a running
+       measurement.
+     - high
+     - Reset-state synchronizers in both directions. Core addresses answer
+       PSLVERR at once during a core reset and for two pclk cycles after. The
+       core copies its settings at START. Requests in flight are dropped on both
+       sides.
+     - tb runs core_reset and pclk_reset (each reset alone in mid-traffic, and
+       an access in the first cycle after each reset ends)
+     - open until the first full bench run
+   * - DR-4
+     - A coarse hit (7-bit lag, 31-bit power) took two words of the single-port
+       coarse list. Hits on adjacent lags retire in consecutive cycles and
+       needed four writes in two cycles.
+     - high
+     - One 32-bit word a hit (7-bit lag, 25-bit power rounded half to even),
+       one write a cycle. APB reads of the list are refused while the sequencer
+       is busy (widened to every memory by R2-3).
+     - case all_hits (threshold 0, every lag a hit, list read back whole)
+     - open until the first full bench run
+   * - DR-5
+     - At three or five lanes the last coarse group computed lags 128 and 129,
+       outside the 128 required. They wrapped the 7-bit lag and overflowed the
+       list with 130 hits.
+     - medium
+     - A lane whose lag lies outside the pass neither accumulates nor retires.
+     - tb run workload on case all_hits at each accepted LANES value, hit count
+       128, with a record in runs/
+     - open until the runs at every lane count are recorded
+   * - DR-6
+     - Without overlap a lane group costs 768 + LANES - 1 cycles, so four lanes
+       needed 24,672 cycles against the 24,576 stated.
+     - medium
+     - Lane groups overlap, with a second receive stream. The pass takes
+       ceil(128 / LANES) x 768 + LANES - 1 cycles plus fill, and the limit is
+       coarse_cycles x lanes at most 100,270.
+     - tb run workload (figures coarse_cycles and lanes)
+     - open until the first full bench run
+   * - DR-7
+     - A 40-bit entry is read as two APB words at least five clk_core cycles
+       apart. An insert between them shifts another entry into the slot, so the
+       two words came from different candidates.
+     - medium
+     - Word 0 takes the whole entry through R3 into a clk_core snapshot
+       register, and word 1 returns the snapshot. R3 is timed from its index
+       register to the snapshot.
+     - tb run busy_access (entries read during the coarse pass, both words
+       checked to come from one entry), per-port timing report in runs/
+     - open until the first full bench run and the first routed run
+   * - DR-8
+     - A near-silent basis window (energy 17) under a full-scale receive gave a
+       quotient of 2,047, and subtracting 16 x 2,047 from a residual sample of
+       -30,000 wrapped it.
+     - medium
+     - The amplitude saturates, residual writes saturate to 16 bits, and a
+       source whose basis energy is below a programmed floor is reported but
+       not subtracted.
+     - model/test_model.py, case tiny_basis, tb run energy_floor
+     - open until the first full bench run
+   * - DR-9
+     - One threshold served coarse and fine powers, whose scales differ by the
+       number of samples summed (768 decimated against 480 full-rate) and by
+       where a source falls between coarse lags. The search stopped early or
+       reported residue as sources.
+     - medium
+     - A separate fine threshold, in fine-power units, ends the search. The
+       model fixes where the decimated sums are narrowed.
+     - case weak_beside_strong
+     - open until the first full bench run
+   * - DR-10
+     - The kit's SRAM input hold at the slow corner is 0.85 ns on A_ADDR and up
+       to 1.05 ns on A_DIN and A_BM. Registers clocked with the macro missed it
+       by about 0.6 ns on over 400 pins.
+     - medium
+     - The macros' clock pins hang on a tree point about 0.8 ns ahead of their
+       interface registers, which also gives the read path 0.8 ns.
+     - placed and routed timing runs in runs/, hold at the slow and fast
+       corners
+     - open until the first routed run
+   * - DR-11
+     - LANES was to be set from the synthesized count, but the 33,000 are
+       placed cells. Ties on SRAM pins, reset-less flops, port buffers and the
+       clock and scan-enable trees add about 8%, so four lanes might place
+       about 37,000.
+     - medium
+     - LANES is chosen from a trial placement with scan, ties and port buffers,
+       plus an allowance for the trees and hold buffers.
+     - run record in runs/ of the first synthesis and the trial placement, with
+       the chosen LANES
+     - open until the trial placement is recorded
+   * - DR-12
+     - A 4 KB APB space could not also window the 4 KB full-rate receive memory
+       next to the coarse list, candidates, results and registers.
+     - medium
+     - The memories are read indirectly, through MEM_ADDR and MEM_DATA.
+     - case workload (every memory read back through MEM_DATA), tb run
+       registers
+     - open until the first full bench run
+   * - R2-1
+     - Subtraction could not clean the receive samples that shorter-lag
+       candidates used. With a strong source at lag 500 and one 30 dB weaker at
+       lag 20, samples 0 to 499 keep the strong source, because subtraction
+       needs basis[m - 500]. A window at samples 0 to 479 correlated lag 20
+       against samples 20 to 499, whose chance correlation with the strong
+       source (about -27 dB) hid the weak one.
+     - high
+     - Each candidate's basis window starts at 540 minus its centre lag, so the
+       receive samples used lie in 536 to 1023. The same window gives the basis
+       energy.
+     - model/test_model.py, case late_and_early
+     - open until the first full bench run
+   * - R2-2
+     - The fine write-back moved the search window. With a strong source at lag
+       108 and a weaker one at 99, coarse lag 25 (centre 100) passes and 24 does
+       not. Round 1 searched 96 to 104, the strong skirt at 104 beat 99, and
+       storing 104 made round 2 search 100 to 108, which lost 99.
+     - high
+     - The fine write-back changes only power and amplitude, and the lag field
+       keeps the coarse centre. The reported lag comes from the best-peak
+       register.
+     - case window_drift
+     - open until the first full bench run
+   * - R2-3
+     - An APB read of a busy single-port memory had no access slot and no
+       defined outcome, for example a residual read during SUBTRACT, whose
+       read-modify-write uses every cycle.
+     - medium
+     - MEM_DATA reads of every memory are refused with PSLVERR unless the
+       sequencer is in IDLE or DONE, decided in clk_core. The memory table's
+       readers were corrected.
+     - tb run busy_access
+     - open until the first full bench run
+   * - R2-4
+     - Scan capture raced between the two clock domains, and no mode timed it.
+       With both clock ports pulsed in phase, a pclk register changed at about
+       0.6 ns and the clk_core register it feeds, clocked at about 1.2 ns
+       through the deeper tree, took the new value.
+     - medium
+     - Each capture cycle pulses only one of the two clock ports and holds the
+       other low.
+     - the rule in the specification's Test section and the interface's
+       integration notes, for pattern generation (no mode times scan capture)
+     - binds pattern generation, no run applies
+   * - R2-5
+     - A reset of one domain could corrupt crossing data while the other domain
+       sampled it. presetn could fall just before the core copied the settings,
+       and rst_core_n could clear the candidate snapshot while pclk sampled it.
+     - medium
+     - The receiver waits two cycles after sampling, until its reset-state
+       synchronizer would show a reset asserted at that edge. It then starts
+       the command or raises apb_pready, and if a reset shows it drops the
+       command or returns PSLVERR.
+     - tb runs core_reset and pclk_reset
+     - open until the first full bench run
+   * - R2-6
+     - Below the energy floor one source was reported several times. A source
+       at lag 102 lies midway between coarse lags 25 and 26, both entries find
+       it, nothing is subtracted, and the next round reports it again.
+     - medium
+     - After a source that is reported without subtraction the search ends,
+       and the low-energy status bit is set.
+     - case split_peak, tb run energy_floor
+     - open until the first full bench run

@@ -1,0 +1,1153 @@
+============================
+Pterosaur-PIMD specification
+============================
+
+Pterosaur-PIMD finds passive-intermodulation (PIM) sources on the feeder of a
+four-path multi-carrier macro radio. It sits in the radio unit's companion ASIC
+beside the digital front end, and one instance serves the antenna paths in turn.
+The block captures a burst of the transmit composite and of the receive stream,
+forms the third-order basis x|x|² from the transmit side and correlates it
+against the receive capture over 512 samples of delay, which is about 550 m of
+feeder. It reports up to eight sources, each with its lag, complex amplitude,
+power and distance.
+
+The block is closed flat in IHP SG13G2. Everything but the APB register file
+runs on clk_core, the front end's 122.88 MHz sample clock (8.138 ns). The
+register file runs on pclk (50 MHz), which is asynchronous to clk_core. Captured
+data sits in six single-port SRAMs, and a 16-entry candidate file in standard
+cells holds the best delays between the passes.
+
+The ports, the register map and what software and the front end see at them are
+given in the companion document, Pterosaur-PIMD interface.
+
+
+How a measurement runs
+======================
+
+Software programs the coarse and fine thresholds, the energy floor and the
+velocity constant, and writes START. The core copies these settings into its own
+registers when it accepts the command, so they hold for the whole measurement
+whatever happens on the APB side afterwards. The sequencer then waits in ARMED
+for the front end's trigger.
+
+**Capture.** The front end re-centres the transmit composite so that the
+intermodulation band under test lands at the receive band's zero frequency. From
+the trigger on, the capture front takes 4,096 valid samples of both streams. It
+forms the basis from every transmit sample and writes full-rate copies of the
+first 1,024 basis and receive samples. It also writes 4:1 integrate-and-dump
+copies of both streams, 1,024 decimated samples each. The receive stream is
+written twice at full rate, once as the untouched full-rate receive and once as
+the residual, which subtraction modifies later.
+
+**Coarse pass.** The lanes correlate the decimated receive against the
+decimated basis at the 128 lags 0 to 127 over 768 decimated samples. A
+decimated lag is four samples, so the pass covers 512 samples of delay. The peak
+unit compares each lag's power against the coarse threshold. Every hit is
+written to the coarse list in SRAM and offered to the candidate file, which
+keeps the 16 strongest sorted by power.
+
+**Fine rounds.** A round visits every live entry of the candidate file in index
+order. For each entry the lanes correlate the residual at full rate over 480
+samples, at the nine lags centred on the entry's coarse lag. The peak unit keeps
+the best lag of each entry and writes its power and amplitude back into the
+entry. It also keeps the strongest result of the round in a best-peak register.
+
+**Subtraction.** If the strongest result of the round is above the fine
+threshold, the subtraction unit reports it as a source. It divides the fine
+correlation by the basis energy to get the complex amplitude, scales the basis by
+it and subtracts it from the residual. The entry is retired, and the next round
+searches the cleaned residual. This is what lets a weak source be found next to a
+strong one, whose sidelobes would otherwise mask it.
+
+**Report.** The search ends after eight sources, when no live entry is left, when
+the strongest result of a round is at or below the fine threshold, or after a
+source that lies below the energy floor and so cannot be subtracted. The
+sequencer then enters DONE and raises irq_done. Software reads the sources, and
+if it wants them, the candidates, the coarse list and the memories.
+
+RERUN repeats the search on the stored capture, usually with new settings. It
+first copies the full-rate receive back into the residual.
+
+
+Units and pipelines
+===================
+
+.. list-table:: Units, with the cell estimate at four lanes
+   :header-rows: 1
+   :widths: 22 38 12
+
+   * - unit
+     - modules
+     - cells
+   * - capture front
+     - ``pimd_capture``
+     - 3,500
+   * - lane array
+     - ``pimd_lane_array``, ``pimd_lane``
+     - 3,000 a lane
+   * - peak unit
+     - ``pimd_peak_unit``
+     - 2,200
+   * - candidate file
+     - ``pimd_candidate_file``
+     - 5,000
+   * - subtraction unit
+     - ``pimd_subtract``, ``pimd_divider``
+     - 4,000
+   * - sequencer and feeder
+     - ``pimd_sequencer``, ``pimd_feeder``
+     - 1,500
+   * - APB registers and crossings
+     - ``pimd_apb_regs``, ``pimd_sync2``, ``pimd_reset_sync``
+     - 3,500
+   * - SRAM wrappers
+     - ``pimd_sram_512x64``, ``pimd_sram_256x32``
+     - 1,200
+
+The top module ``pimd`` holds the ports, the reset synchronizers, the register
+file and ``pimd_core``. The core holds every clk_core unit, the six memories with
+their port multiplexers, the restore copy, the result registers and the decode of
+core-side register accesses. The estimate comes to about 21,000 cells plus 3,000
+a lane, before scan, ties, port buffers, the clock and scan-enable trees and hold
+buffers. The synthesized and placed counts are recorded in runs/.
+
+Capture front
+-------------
+
+The 66 capture inputs go straight into flops on the free clock, with no logic in
+front, and these flops sit within 150 um of their pins. The datapath after them
+runs on the capture front's gated clock. The basis takes three to four stages
+(the squares, their sum, the products with the sample, and the rounding with
+saturation), and the receive path is delayed to match.
+
+The front takes 4,096 valid samples from the trigger on, by the rule in
+Pterosaur-PIMD interface, section Capture interface. Two samples share a memory
+word, so each memory sees at most one write every two valid samples. The
+decimated copies accumulate four samples and write one word every eight. The
+front signals ``started`` at sample 0 and ``done`` after the last word of all
+five memories is written.
+
+Lane array
+----------
+
+The array holds ``LANES`` complex multiply-accumulate lanes. A lane has four
+stages: operand registers, four 12x12 products, the complex sum, and the 32-bit
+I and Q accumulators. Each lane has its own clock gate, opened only while it
+holds work.
+
+The basis walks a shift chain, one register a lane, while the receive sample is
+broadcast to every lane. A basis sample presented in cycle t reaches lane k in
+cycle t+k, where it meets the receive sample presented in cycle t+k. So if the
+feeder presents basis sample j and receive sample L0+j in the same cycle, lane k
+accumulates lag L0+k. The lanes that work together on one window of basis
+samples form a group.
+
+Groups overlap. Lane 0 finishes a window LANES-1 cycles before the last lane
+does, and starts the next group's window in the cycle after its last sample. For
+those LANES-1 cycles two groups run at once, and each needs its own receive
+sample. The array therefore takes two receive streams, and each group names the
+stream (its parity) that it uses. Groups alternate between the two.
+
+A group may use fewer lanes than the array has (``group_lanes``). Lanes beyond it
+neither accumulate nor retire. This covers the last coarse group at three or five
+lanes, whose upper lanes would otherwise compute lags 128 and 129, and the short
+fine groups at the edges of the nine fine lags.
+
+Each group carries an entry tag and a final flag, which come back with its
+results. Results retire one lane a cycle in lane order, so a group retires in
+LANES cycles, a fixed number of cycles after each lane's last product. The array
+reports ``busy`` while any lane holds or computes a result and keeps a sticky
+``overflow`` flag for any accumulator that saturated.
+
+Feeder
+------
+
+The feeder owns the address generators of both passes. It reads the decimated
+memories in the coarse pass, and the residual and full-rate basis in the fine
+pass, unpacks two samples a word and presents them to the lanes. It rounds every
+receive sample to 12 bits (``r12``) on the way, so the streams are 12-bit I/Q. A
+memory that streams one sample a cycle needs a read only every other cycle, and
+the spare slot fetches the first word of the next group early.
+
+In the fine pass the feeder reads each live entry through R0 to get its centre
+lag, and then runs the groups that cover the entry's lags.
+
+Peak unit
+---------
+
+The peak unit takes the retiring results one a cycle. Two stages form the power
+P from the top 16 bits of each accumulator.
+
+In the coarse pass it compares P with the coarse threshold. A hit is written to
+the coarse list, one word a cycle at most, and offered to the candidate file
+through W0 in the same cycle. The hit count goes to the STATUS register.
+
+In the fine pass it keeps the best lag of the entry whose results are retiring.
+After the entry's last result it writes the entry's new power and amplitude
+through W1. It reads that entry through R1 for its stored centre lag. It also
+holds the best-peak register, which keeps the strongest entry result of the round
+(entry index, fine lag, window centre, P and both 32-bit correlations) for the
+subtraction unit. The register is cleared at the start of each round.
+
+Candidate file
+--------------
+
+The file holds 16 entries of 40 bits in flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 60
+
+   * - bits
+     - field
+     - contents
+   * - [39:30]
+     - lag
+     - coarse centre in full-rate samples (4 x coarse lag)
+   * - [29:16]
+     - power
+     - fp14 code of P, 0 for an empty or retired entry
+   * - [15:8]
+     - amplitude Q
+     - signed 8-bit
+   * - [7:0]
+     - amplitude I
+     - signed 8-bit
+
+An entry is live while its power is not 0. The file has four read ports and two
+write ports, and each has one user:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 20 30
+
+   * - port
+     - use
+     - state
+     - reader register
+   * - R0
+     - lane seeding (centre lag of the next entry)
+     - FINE
+     - ``r0_data_q`` in ``pimd_feeder``
+   * - R1
+     - peak compare (entry whose results retire)
+     - FINE
+     - ``r1_data_q`` in ``pimd_peak_unit``
+   * - R2
+     - subtraction (best entry of the round)
+     - SUBTRACT
+     - ``r2_data_q`` in ``pimd_subtract``
+   * - R3
+     - APB readback (snapshot of one entry)
+     - any
+     - ``r3_data_q`` in ``pimd_core``
+   * - W0
+     - sorted insert of a coarse hit
+     - COARSE
+     -
+   * - W1
+     - fine write-back (peak unit) or retire (subtraction unit)
+     - FINE, SUBTRACT
+     -
+
+A read port registers its index (``rN_index_q``) in the file, and the addressed
+entry comes out of a 16-way, 40-bit multiplexer to the reader's register. An
+index presented in cycle t gives data in cycle t+1, held by the reader's register
+in cycle t+2.
+
+The sorted insert takes one cycle. The new power is compared with all 16 stored
+powers at once, the slot is selected and the entries below it move down. W1
+rewrites the power and amplitude of one entry and keeps its lag. The core's
+multiplexer gives W1 to the peak unit in FINE and to the subtraction unit in
+SUBTRACT. START and RERUN clear every field of all 16 entries, so an empty
+entry reads back as zero. The file exports ``live``, one bit an entry. What a
+read sees during a write, and how the write ports and the clear meet, is given
+in Pterosaur-PIMD interface, section Where requests meet.
+
+Subtraction unit
+----------------
+
+The subtraction unit starts on the best-peak register after a round whose best
+power is above the fine threshold. It reads the best entry through R2. It then
+runs these steps, one after the other:
+
+1. Basis energy over the 480 basis samples of the entry's window, read from the
+   full-rate basis.
+2. Comparison with the energy floor. Below it the source is reported without
+   subtraction, the entry is retired and the search ends.
+3. Two divisions in ``pimd_divider``, the scaled magnitude of each correlation
+   component by the energy. The divider is serial and produces one quotient bit
+   a cycle. The quotient is rounded and saturated into a signed amplitude.
+4. The report of the source to the result registers.
+5. Read-modify-write of the residual from the source's lag to sample 1023. Every
+   word is read, reduced by the scaled basis and written back, so the residual
+   memory is busy in every cycle of this step.
+6. Retire of the entry through W1 (power 0, amplitude 0).
+
+The datapath runs on its own gated clock, and the unit signals ``done`` after the
+last residual write and the retire.
+
+Sequencer
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 50 32
+
+   * - code
+     - state
+     - activity
+     - leaves for
+   * - 0
+     - IDLE
+     - nothing runs, memories readable over APB
+     - ARMED on START, RESTORE on RERUN
+   * - 1
+     - ARMED
+     - capture front waits for the trigger
+     - CAPTURE at sample 0
+   * - 2
+     - CAPTURE
+     - capture front writes the five sample memories
+     - COARSE after the last write
+   * - 3
+     - COARSE
+     - coarse pass, coarse list and candidate inserts
+     - FINE when the pass has drained
+   * - 4
+     - FINE
+     - one fine round over the live entries
+     - SUBTRACT if the best P is above the fine threshold, else DONE
+   * - 5
+     - SUBTRACT
+     - report, subtraction and retire of one source
+     - DONE if the search is over, else FINE
+   * - 6
+     - DONE
+     - results readable, irq_done set on entry
+     - ARMED on START, RESTORE on RERUN
+   * - 7
+     - RESTORE
+     - copies the full-rate receive into the residual (512 words)
+     - COARSE after the last word
+
+ABORT returns to IDLE from any state. The command rules, and what each command
+clears, are given with the CTRL register in Pterosaur-PIMD interface.
+
+The sequencer counts every cycle spent in COARSE. The counter is cleared on
+entering COARSE and keeps its value after the pass. A pass or round ends when
+the feeder, the lanes and the peak unit have drained.
+
+APB registers and crossings
+---------------------------
+
+``pimd_apb_regs`` is the APB3 slave. Its pclk half holds the local registers
+(ID, the four settings and MEM_ADDR), which work in every core state, even while
+the core is in reset. Every other address is forwarded to the core through one
+request crossing, one access at a time.
+
+For a core access the pclk side holds the address, write data, write flag and
+MEM_ADDR in registers and raises a request, which passes ``pimd_sync2`` into
+clk_core. The core samples the held data when the synchronized request arrives,
+applies the reset guard and handles the access within eight clk_core cycles. Its
+answer (read data and an error flag) is held in clk_core registers, and an
+acknowledge passes ``pimd_sync2`` back into pclk, where the pclk side samples the
+answer, applies its own reset guard and completes the transfer. The held data is
+stable for at least two destination cycles before it is sampled, and the
+constraints bound its wires to one clk_core period to keep it that way.
+
+The settings cross the same way. They stay stable while a CTRL write is pending,
+and the core copies them when it accepts START or RERUN.
+
+SRAM wrappers and cell wrappers
+-------------------------------
+
+``pimd_sram_512x64`` and ``pimd_sram_256x32`` wrap the kit's single-port macros
+(instance ``u_macro``). A_DLY is tied to 1, the bit mask to all ones and the BIST
+inputs to 0. A_MEN is the enable, A_WEN the enable with write and A_REN the
+enable without write. The read data is registered in the wrapper straight from
+A_DOUT, with no logic between. Inputs presented in cycle t are sampled by the
+macro at the edge that ends cycle t, and the read data shows in cycle t+2. A word
+is never read in the cycle in which it is written.
+
+Clock gates (``pimd_clock_gate`` around sg13g2_slgcp_1), reset synchronizers
+(``pimd_reset_sync``) and two-flop synchronizers (``pimd_sync2``, stages
+``stage1_q`` and ``stage2_q``) are wrappers too, so that the flow finds them by
+name.
+
+
+Arithmetic
+==========
+
+All arithmetic is two's complement and exact on integers. The Python model
+(model/pimd_model.py) implements every rule below bit-exactly and is the
+reference for the RTL and the testbench.
+
+Two operators do all the narrowing:
+
+* ``rhe(x, s)`` is x / 2^s rounded to the nearest integer, with ties to the even
+  one. ``rhe(x, 0)`` is x. For example ``rhe(40, 4) = 2`` (2.5 goes to 2),
+  ``rhe(24, 4) = 2`` and ``rhe(-24, 4) = -2``.
+* ``sat(x, n)`` clamps x to [-2^(n-1), 2^(n-1)-1].
+
+Every narrowing rounds with ``rhe``. Saturation is applied only where a rule
+below says so.
+
+Sample packing
+--------------
+
+A 32-bit sample holds I in [15:0] and Q in [31:16]. A 12-bit value is
+sign-extended to 16 bits. Word w of a 512x64 memory holds sample 2w in [31:0] and
+sample 2w+1 in [63:32].
+
+Capture
+-------
+
+The basis uses the top 12 bits of the transmit sample, x = (tx_i[15:4],
+tx_q[15:4]), as signed values::
+
+    p  = xi^2 + xq^2                      (unsigned, at most 2^23)
+    bi = sat(rhe(xi * p, 22), 12)
+    bq = sat(rhe(xq * p, 22), 12)
+
+For example tx_i = 0x4000 and tx_q = 0 give x = (1024, 0), p = 2^20 and
+bi = rhe(2^30, 22) = 256. A full-scale sample, tx_i = tx_q = 0x7FF0, gives
+x = (2047, 2047), and rhe(xi * p, 22) = 4,090 saturates to bi = bq = 2,047.
+
+The full-rate memories keep samples 0 to 1023. The full-rate basis holds
+(bi, bq). The full-rate receive and the residual both hold (rx_i, rx_q) as
+captured, 16 bits each.
+
+Decimated sample d (0 to 1023) comes from samples 4d to 4d+3, per component::
+
+    decimated basis   = sat(rhe(b[4d] + b[4d+1] + b[4d+2] + b[4d+3], 2), 12)
+    decimated receive = sat(rhe(rx[4d] + rx[4d+1] + rx[4d+2] + rx[4d+3], 2), 16)
+
+For example four basis values 100, 101, 102 and 103 sum to 406, and
+rhe(406, 2) = 102, since 101.5 goes to the even 102.
+
+Correlation
+-----------
+
+Every receive sample that enters a lane is first rounded to 12 bits::
+
+    r12(x) = sat(rhe(x, 4), 12)
+
+so r12(32,760) = sat(2,048, 12) = 2,047.
+
+A lane multiplies the receive sample r by the conjugate basis b. The two products
+of each component are summed exactly, and the sum is added to the accumulator
+with saturation::
+
+    acc_i = sat(acc_i + (ri*bi + rq*bq), 32)
+    acc_q = sat(acc_q + (rq*bi - ri*bq), 32)
+
+Any saturation sets the sticky overflow bit in STATUS.
+
+The coarse pass computes, for l = 0 to 127 over n = 0 to 767, with rxd the
+decimated receive and bd the decimated basis::
+
+    acc(l) = sum of r12(rxd[n + l]) * conj(bd[n])
+
+Power
+-----
+
+The power of an accumulator pair, in both passes, is::
+
+    a16 = sat(rhe(acc, 16), 16)           (per component)
+    P   = a16_i^2 + a16_q^2               (unsigned 32-bit, at most 2^31)
+
+Coarse hits and the coarse list
+-------------------------------
+
+Lag l is a hit when P > coarse threshold, compared as unsigned 32-bit numbers.
+Hits are written in lag order, word k of the list being the k-th hit::
+
+    word[31:25] = l
+    word[24:0]  = pow25 = min(rhe(P, 7), 2^25 - 1)
+
+Since P is at most 2^31, pow25 is at most 2^24 and the clamp never acts. The hit
+count runs from 0 to 128.
+
+Every hit is also offered to the candidate file with::
+
+    lag       = 4 * l
+    power     = fp14(P)
+    amplitude = (sat(rhe(acc_i, 24), 8), sat(rhe(acc_q, 24), 8))
+
+The fp14 code
+-------------
+
+fp14 turns the 32-bit power into a 14-bit code with a 5-bit exponent and a 9-bit
+mantissa that compares as an unsigned integer in the order of P:
+
+* P = 0 gives 0, and P < 512 gives P.
+* Otherwise s = floor(log2 P) - 9 and q = rhe(P, s), which lies in 512 to 1024.
+  If q = 1024, s goes up by one and q becomes 512.
+* The code is (s + 1) * 512 + (q - 512).
+
+A nonzero P always gives a nonzero code. Below 1,024 the code equals P. Some
+values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20
+
+   * - P
+     - steps
+     - code
+   * - 1,025
+     - s = 1, q = rhe(1025, 1) = 512 (512.5 goes to even)
+     - 1,024
+   * - 2,047
+     - s = 1, q = 1,024, so s = 2 and q = 512
+     - 1,536
+   * - 1,000,000
+     - s = 10, q = rhe(1000000, 10) = 977
+     - 6,097 (0x17D1)
+   * - 2^31
+     - s = 22, q = 512
+     - 11,776 (0x2E00)
+
+A worked hit
+------------
+
+Take coarse lag 37 with acc = (1,200,000,000, -350,000,000). Then
+a16 = (18,311, -5,341) and P = 363,819,002. With a coarse threshold below P this
+is a hit:
+
+* The list word holds lag 37 and pow25 = rhe(P, 7) = 2,842,336, so it reads
+  0x4A2B5EE0.
+* The candidate lag is 148. For fp14, floor(log2 P) = 28, s = 19 and
+  q = rhe(P, 19) = 694, so the code is 20 * 512 + 182 = 10,422 (0x28B6).
+* The amplitude is (rhe(1.2e9, 24), rhe(-3.5e8, 24)) = (72, -21), since 71.53
+  rounds to 72 and -20.86 to -21.
+* The entry is 0x25_28B6_EB48. The APB reads it as 0x28B60094 (word 0) and
+  0x0000EB48 (word 1).
+
+Sorted insert
+-------------
+
+The new entry goes to position = number of stored entries whose power is at
+least the new power. If the position is below 16, entries from the position to 14
+move down by one, the new entry takes the position and entry 15 falls out.
+Otherwise the hit is not kept. Empty entries have power 0, so they always move
+down. Hits are inserted in lag order, and an equal power therefore lands below
+the stored ones. For example a file holding powers 900, 700, 700 and then
+empties puts a new 700 at index 3.
+
+Fine pass
+---------
+
+A round visits the live entries in index order 0 to 15. For entry i with lag
+field c (always the coarse centre 4l), the lags and the window are::
+
+    L = max(c - 4, 0) .. min(c + 4, 515)        (nine lags, five for c = 0)
+    w = 540 - c
+    facc(L) = sum over k = 0..479 of r12(res[w + k + L]) * conj(bf[w + k])
+
+where res is the residual, bf the full-rate basis, and the sum uses the same
+product, sum and saturation as the coarse pass. The receive samples used always
+lie in 536 to 1023. For example c = 100 gives lags 96 to 104 and w = 440, so the
+window uses basis samples 440 to 919 and receive samples 536 to 1023.
+
+The window starts at 540 - c so that every candidate correlates only receive
+samples that a subtraction can clean. A source at lag L can be removed only from
+samples L and later, and the largest fine lag is 512.
+
+The fine power P is formed as in the coarse pass. The best lag of an entry is the
+one with the largest P, the lowest lag on ties. After the entry's last result, W1
+writes power = fp14(P) and amplitude = (sat(rhe(facc_i, 24), 8),
+sat(rhe(facc_q, 24), 8)) of the best lag. The lag field keeps the coarse centre,
+so the next round searches the same nine lags. A best P of 0 writes power 0 and
+so retires the entry.
+
+The best-peak register keeps the strongest entry result of the round by its
+32-bit P, the earlier entry on ties. It holds the entry index, the fine lag L, P,
+facc_i, facc_q and the entry's centre c. The round ends the search if no entry
+was live or if the best P is at or below the fine threshold. The fine threshold is
+separate from the coarse one because the passes sum different numbers of samples
+at different rates.
+
+Subtraction
+-----------
+
+With c and L from the best-peak register and w = 540 - c, the basis energy is::
+
+    E = sum over k = 0..479 of (bi^2 + bq^2) of bf[w + k]
+
+as an unsigned 32-bit number. It cannot overflow, since 480 * 2 * 2048^2 is below
+2^32.
+
+The source is reported with its lag L, its amplitude A, its power P, a subtracted
+flag and::
+
+    distance = L * velocity              (unsigned, 26 bits)
+
+If E < energy floor or E = 0, then A = (0, 0), the subtracted flag is 0, the
+low-energy status bit is set, the entry is retired and the search ends after
+this report. Ending here keeps a source that cannot be removed from being
+reported again by a neighbouring entry in the next round.
+
+Otherwise each component of A is::
+
+    mag = |facc| * 2^15
+    q   = mag div E,  r = mag mod E
+    q   = q + 1 if 2r > E, or if 2r = E and q is odd
+    q   = min(q, 32767)
+    A   = sign(facc) * q                 (signed 16-bit, -32,767 to 32,767)
+
+For example facc_i = -123,456,789 with E = 400,000,000 gives mag =
+4,045,432,061,952, q = 10,113 rounded up to 10,114 (10,113.58), and
+A_i = -10,114.
+
+A is in receive units with 11 fractional bits. The factor 2^15 is 2^11 times the
+16 that r12 took off the receive samples. The residual is then updated for
+m = L to 1023, with b = bf[m - L]::
+
+    t_i = Ai*bi - Aq*bq
+    t_q = Ai*bq + Aq*bi
+    res[m] = (sat(res_i - rhe(t_i, 11), 16), sat(res_q - rhe(t_q, 11), 16))
+
+Samples below L are unchanged. The entry is retired and the source count goes
+up. The search ends after eight sources or when no live entry is left, and
+otherwise the next round starts.
+
+The velocity constant sets the distance unit. For a feeder with velocity factor
+0.88, one sample of round-trip delay is 0.88 * c * 8.138 ns / 2 = 1.073 m, so a
+velocity of 1,073 reports millimetres, and lag 500 reads 536,500.
+
+
+Memories
+========
+
+All six memories are IHP single-port macros with one access a cycle. The core
+gives each memory to one user at a time, chosen by the sequencer state, so two
+requests never meet on a memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 24 20 28
+
+   * - memory
+     - macro
+     - contents
+     - written by
+     - read by
+   * - full-rate basis
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - basis samples 0 to 1023
+     - capture front
+     - feeder (FINE), subtraction unit, APB
+   * - full-rate receive
+     - same
+     - receive samples 0 to 1023 as captured
+     - capture front
+     - restore copy (RESTORE), APB
+   * - residual
+     - same
+     - receive less the sources subtracted so far
+     - capture front, restore copy, subtraction unit
+     - feeder (FINE), subtraction unit, APB
+   * - decimated basis
+     - same
+     - decimated basis samples 0 to 1023
+     - capture front
+     - feeder (COARSE), APB
+   * - decimated receive
+     - same
+     - decimated receive samples 0 to 1023
+     - capture front
+     - feeder (COARSE), APB
+   * - coarse list
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - one word a hit, at most 128
+     - peak unit (COARSE)
+     - APB
+
+APB reads go through MEM_DATA and are served only in IDLE and DONE, when no unit
+uses the memories. In any other state they are refused, because every memory may
+be busy in every cycle (the residual's read-modify-write is one example).
+
+While streaming, a 512x64 memory sees one access every two cycles, since a word
+holds two samples. The residual during subtraction is the exception.
+
+
+Operation and cycle budget
+==========================
+
+Coarse pass
+-----------
+
+With overlapping groups the coarse pass takes::
+
+    ceil(128 / LANES) * 768 + LANES - 1 cycles, plus a fixed pipeline fill
+
+which is 24,579 cycles plus fill at four lanes. The fill covers the memory
+latency, the lane stages, the retire of the last group, the peak unit and the
+drain. The cycle counter counts all of it.
+
+The specification's throughput limit is coarse_cycles x lanes at most 100,270,
+which is 2% over 128 x 768 = 98,304. The workload run of the testbench prints
+both figures. The limit leaves this much room for the fill:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 22 16
+
+   * - LANES
+     - groups
+     - cycles without fill
+     - largest count within the limit
+     - fill allowed
+   * - 2
+     - 64
+     - 49,153
+     - 50,135
+     - 982
+   * - 3
+     - 43
+     - 33,026
+     - 33,423
+     - 397
+   * - 4
+     - 32
+     - 24,579
+     - 25,067
+     - 488
+   * - 5
+     - 26
+     - 19,972
+     - 20,054
+     - 82
+
+Note that five lanes leave only 82 cycles of fill. Without overlap a group would
+cost 768 + LANES - 1 cycles and four lanes would need 24,672 cycles.
+
+Fine rounds and subtraction
+---------------------------
+
+An entry needs ceil(9 / LANES) groups of 480 cycles (ceil(5 / LANES) at
+c = 0), so 1,440 cycles at three or four lanes, 960 at five and 2,400 at two.
+Groups of consecutive entries overlap as in the coarse pass.
+
+A subtraction takes about 480 cycles for the energy, about 100 for the two
+divisions and up to 1,024 for the residual's read-modify-write, so about 1,600
+cycles.
+
+A whole measurement
+-------------------
+
+The longest search has 16 live entries in the first round and one fewer in each
+of eight rounds, so it visits 16 + 15 + ... + 9 = 100 entries. At four lanes
+this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20
+
+   * - phase
+     - basis of the estimate
+     - cycles
+   * - capture
+     - 4,096 valid samples, without gaps
+     - 4,096
+   * - coarse pass
+     - 24,579 plus fill
+     - 24,600
+   * - fine rounds
+     - 100 entries x 1,440
+     - 144,000
+   * - subtraction
+     - 8 x 1,600
+     - 12,800
+   * - total
+     -
+     - about 186,000 (1.5 ms)
+
+RERUN replaces the capture by the restore copy of 512 words. The same estimate
+gives about 194,000 cycles at three lanes, 306,000 at two and 133,000 at five.
+The measured figures of the workload run are recorded in runs/.
+
+
+Resets and crossings
+====================
+
+Each reset is asserted asynchronously and released through a two-flop
+``pimd_reset_sync`` in its own domain. Every flop resets asynchronously to a
+defined value, except pure data (the SRAM read registers and the lane products),
+and no control output is unknown after reset.
+
+Each domain also sees the other's reset through a reset-state synchronizer:
+
+* ``pclk_domain_ready`` is ``pimd_reset_sync`` on clk_core fed by presetn. It
+  falls at once with presetn and rises two clk_core edges after presetn rises.
+* ``core_domain_ready`` is ``pimd_reset_sync`` on pclk fed by rst_core_n. It
+  falls at once with rst_core_n and rises two pclk edges after rst_core_n rises.
+
+A reset of one domain alone leaves the other running. The core keeps a running
+measurement going through a pclk reset, because it works from its own copy of the
+settings. The register file keeps its contents through a core reset. While
+``core_domain_ready`` is low, every core-side access is refused at once. What
+each reset does at the ports is listed in Pterosaur-PIMD interface, section Reset
+of one domain.
+
+The reset guard
+---------------
+
+A reset can arrive while the other domain samples crossing data, for example
+presetn falling just as the core copies the settings, or rst_core_n clearing the
+candidate snapshot as the pclk side samples it. So, after sampling crossed data,
+the receiving side waits two more of its own cycles before it acts. By then the
+reset-state synchronizer shows any reset of the sender that was asserted at the
+sampling edge. The receiver acts only if it still shows no reset:
+
+* The core starts the command (and keeps the settings copy) only if
+  ``pclk_domain_ready`` stayed high. Otherwise the command is dropped.
+* The pclk side raises apb_pready with the core's answer only if
+  ``core_domain_ready`` stayed high. Otherwise it returns PSLVERR.
+
+The candidate snapshot
+----------------------
+
+A candidate entry is 40 bits and is read as two APB words, five or more clk_core
+cycles apart. An insert in between could shift another entry into the slot. The
+read of word 0 therefore takes the whole entry through R3 into ``r3_data_q``,
+and the read of word 1 returns that register. Memory reads through MEM_DATA take
+one word a request and need no snapshot.
+
+
+Clocking
+========
+
+clk_core (8.138 ns) clocks the whole datapath, and pclk (20 ns) only the pclk
+half of the register file and the pclk stages of the synchronizers. The two are
+asynchronous, and the only paths between them go through ``pimd_sync2`` or
+through held data qualified by a synchronized request or acknowledge.
+
+clk_core enters at the centre of the south edge, through the gap of the south
+macro row, and is distributed from the lower channel, where most registers and
+four of the six SRAM clock pins are. pclk runs up the east side to the APB region
+in the north-east. Clock gates sit on each lane, on the capture front's datapath
+and on the subtraction unit. Their enables come from registers, because the
+latch in the gate samples the enable while the clock is low.
+
+SRAM clock advance
+------------------
+
+The six macros' A_CLK pins hang on a point of the clk_core tree about 0.8 ns
+(slow corner) ahead of their interface registers. The kit's input hold at the
+slow corner is 0.85 ns on A_ADDR and up to 1.05 ns on A_DIN and A_BM, at the
+sharpest clock slew. It grows with the slew at A_CLK, to about 1.0 and 1.1 ns at
+0.19 ns, so the tree must keep the macro clock sharp. A register clocked
+together with the macro has only its clock-to-output and wire, about 0.4 ns,
+against that hold, and over 400 macro inputs would miss it by about 0.6 ns. With
+the 0.8 ns advance the hold need falls to about 0.3 ns, which the register meets
+on its own. The same advance gives the read path 0.8 ns
+more and takes 0.8 ns from the address, data and control setup, which has room
+for it. The advance is real clock skew built by the clock tree script, and no
+timing exception is used for it.
+
+At the fast corner the kit's hold is about 0.34 ns on A_ADDR and 0.41 ns on
+A_DIN, and the advance shrinks with the tree delay. Both corners are checked in
+the routed timing runs.
+
+
+Timing budgets at the slow corner
+=================================
+
+The slow corner is 1.08 V and 125 C, with 5% OCV. Setup uncertainty is 3% of each
+period (0.244 ns on clk_core, 0.6 ns on pclk, 1.5 ns in shift) and hold
+uncertainty is 50 ps. Every port is driven by an sg13g2_buf_2 and loaded with
+15 fF.
+
+The SRAM figures come from the kit's Liberty models of the macros (slow 1.08 V
+125 C, fast 1.32 V -55 C). They are model figures, and budgets that rest on them
+are estimates. Note that the macros' fast view is at -55 C while the standard
+cells' is at -40 C, and the kit offers no closer pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 24
+
+   * - path
+     - derivation
+     - budget
+   * - capture input
+     - 8.138 - 5.29 (input delay) - 0.244
+     - 2.6 ns for the input buffer, wire and setup
+   * - SRAM read (512x64)
+     - 8.138 + 0.8 (advance) - 7.07 (clock to A_DOUT, 6.73 before the 5%
+       derate) - 0.244
+     - 1.6 ns for wire and setup, about 1.5 ns after clock-path derates
+   * - SRAM read (256x32)
+     - 8.138 + 0.8 - 5.71 (5.44 before the derate) - 0.244
+     - 3.0 ns
+   * - SRAM address, data, control
+     - 8.138 - 0.8 - 0.244 - up to 0.97 (kit setup on A_WEN and A_MEN)
+     - about 5 ns for logic and wire
+   * - SRAM hold
+     - 1.05 (kit hold on A_DIN) + 0.05 - 0.8
+     - clock-to-output and wire above 0.3 ns
+   * - register to register
+     - 8.138 - 0.244 - 0.45 (clock to output) - 0.3 (setup) - 0.34 (5% derate)
+       - 0.18 (scan multiplexer) = 6.6
+     - about 6.3 ns of logic, the rest for wire
+   * - candidate file read
+     - index register, 16-way 40-bit multiplexer, wire, reader register
+     - one cycle, register to register
+   * - candidate file insert
+     - 16 parallel 14-bit compares, slot select, shift
+     - one cycle, register to register
+   * - APB inputs
+     - 20 - 8 (input delay) - 0.6
+     - 11.4 ns to the first register
+   * - APB outputs
+     - 20 - 9 (output delay) - 0.6
+     - 10.4 ns from the clock
+   * - irq_done
+     - 8.138 - 3.7 (output delay) - 0.244
+     - 4.2 ns from the clock, through its register
+
+One register-to-register stage holds one 12x12 multiplier, one 32-bit adder, the
+16-way multiplexer of a read port or the sorted insert. The SRAM read data goes
+only into the wrapper's register, which sits at the macro pins. The per-port
+report gives the worst slack of each of the six candidate file ports, from
+``rN_index_q`` to ``rN_data_q`` for the reads and from the insert and update
+registers to the entries for the writes. It is recorded in runs/.
+
+The first runs must reach placed slow-corner timing within 5% of the period,
+with scan flops, clock gates, OCV and uncertainty in, and long paths are fixed in
+the RTL.
+
+
+Floorplan
+=========
+
+Areas
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 24 20
+
+   * - item
+     - count
+     - each
+     - area
+   * - 512x64 macro
+     - 5
+     - 784.48 x 191.34 um
+     - 750,512 um²
+   * - 256x32 macro
+     - 1
+     - 416.64 x 118.78 um
+     - 49,488 um²
+   * - scan flops
+     - 4,500
+     - 64 um²
+     - 288,000 um²
+   * - other cells
+     - 28,500
+     - 8.5 um²
+     - 242,250 um²
+   * - total
+     -
+     -
+     - 1.33 mm²
+
+The macros take 0.80 mm² and the standard cells an estimated 0.53 mm². The 64 um²
+is the kit's scan flop (sg13g2_sdfrbpq_1, 63.5 um²). Utilization is standard-cell
+plus macro area over core area, measured by the project's own script on the
+placed, scan-inserted netlist before the clock tree and repair. The measured
+figure is recorded in runs/.
+
+At 52% utilization the core needs 1.33 / 0.52 = 2.56 mm². At 1.5:1 with the long
+edges north and south this is 1,958 x 1,306 um. We round it to a core of
+1,970 x 1,300 um (2.561 mm², 51.9%) and a die of 2,010 x 1,340 um, with the core
+20 um inside the die edge. The outline is recomputed from measured areas at RTL
+freeze and then fixed.
+
+Macro rows
+----------
+
+The macros' pins lie on one long edge in Metal2 (the south edge in R0), so every
+macro stands horizontal in R0 or MX. They form three rows, and the macros of each
+row are aligned in x. All coordinates below are lower-left corners in die
+coordinates, at the starting outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 24 22
+
+   * - row
+     - macros at (x, y) um
+     - orient.
+     - pins face
+     - used by
+   * - north, on the core edge
+     - full-rate receive (190, 1128.66), coarse list (1024.48, 1201.22)
+     - R0
+     - south, into the upper channel
+     - restore copy, peak unit, APB
+   * - middle
+     - decimated basis (190, 661.34), decimated receive (1024.48, 661.34)
+     - R0
+     - south, into the lower channel
+     - coarse pass
+   * - south, on the core edge
+     - full-rate basis (190, 20), residual (1024.48, 20)
+     - MX
+     - north, into the lower channel
+     - fine pass, subtraction
+
+The two macros of the middle and south rows leave a 50 um gap between them
+(x 974.48 to 1024.48) for vertical routing and the south pins.
+
+Channels and regions
+--------------------
+
+The macros block Metal1 to Metal4, so logic lives in the channels between rows:
+
+* The west column (x 20 to 190, about 150 um usable after the halo) is free of
+  macros over the full height and holds the capture front beside its pins.
+* The lower channel (y 231.34 to 641.34, 410 um usable) holds the lane array,
+  peak unit, candidate file, feeder and subtraction unit, between the coarse
+  pair above and the fine pair below. Both rows' pins face into it.
+* The upper channel (y 872.68 to 1108.66, 236 um usable) and the north-east
+  corner (east of x 1461, above the middle row) hold the sequencer, the APB
+  register file and the crossings, beside the north row's pins and the APB pins.
+* The east strip (x 1829 to 1990, 161 um) runs the full height beside the middle
+  and south rows. It carries pclk and irq_done and takes cells that do not fit
+  in the channels.
+
+Every macro has a halo of at least 20 um. Soft placement blockages keep logic
+out of the mouths of the macro gaps, so that the routes through the gaps are not
+crowded. The standard cells take about a third of the area left outside the
+halos, and the lower channel, at about 46%, is the densest region.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - cap_tx_i, cap_tx_q, cap_rx_i, cap_rx_q, cap_valid, cap_trigger (66)
+     - spread beside the lower channel, about 6 um apart
+   * - north
+     - APB and presetn (82)
+     - over the north-east corner, clear of the north row
+   * - south
+     - clk_core, pclk, rst_core_n, irq_done, test_mode, scan_en, scan_in,
+       scan_out (14)
+     - clk_core and rst_core_n in the gap's mouth, pclk and irq_done below the
+       east strip, scan pins at the two ends near their chains
+
+South pins sit only where no macro row touches the core edge, which is the west
+column, the gap and the east strip.
+
+
+Power grid
+==========
+
+The grid uses Metal1 to TopMetal1. TopMetal2 belongs to the chip grid and
+carries nothing of the block.
+
+* Metal1 followpins run along every standard-cell row.
+* TopMetal1 vertical straps cross the whole core, macro rows included. They are
+  also the block's supply pins, on which the chip grid lands from TopMetal2.
+  Via stacks join them to the Metal1 rails in the channels.
+* Metal5 horizontal straps run over each macro row, across the macros' Metal4
+  VDD!, VDDARRAY! and VSS! pins, and join them to the TopMetal1 straps.
+  VDDARRAY! is tied to VDD.
+
+Signals and clocks route on Metal1 to TopMetal1, so only Metal5 and TopMetal1
+cross a macro row.
+
+The static IR-drop limit is 3% of the supply per rail. Drops at the block and
+chip levels add, so the 3% covers the chip grid down to the block's TopMetal1
+pins and the block grid below them together. The block is analysed from its
+pins, and its measured drop, recorded in runs/, tells chip integration how much
+of the 3% is left for the chip grid. Strap width and pitch are set in the power
+grid script.
+
+
+Test
+====
+
+The block has full scan on four balanced chains. The chains are stitched by
+location after the first global placement, and each keeps to one clock domain
+where it can. Where a chain changes domain, a lockup latch (sg13g2_dllrq_1) joins
+the two parts. No chain ends on the first stage of a synchronizer. At the
+estimate a chain holds about 1,125 flops.
+
+test_mode is held at 1 throughout scan test, in shift and in capture. The reset
+synchronizers, the reset-state synchronizers included, then pass the reset pins
+straight through, so the tester controls every reset. The clock gates take
+scan_en as their test enable, so they pass the clock while scan_en is high and
+shift reaches every flop. In capture the gates follow their own enables, which
+are scan flops. In functional use test_mode and scan_en are 0.
+
+In shift mode the tester drives both clock ports in phase at 20 MHz, and the
+lockup latches absorb the skew between the two trees. Scan capture is tested on
+the tester at the shift clock and is not a sign-off mode. Because no mode times a
+path from one clock domain into the other during capture, each capture cycle
+pulses only one of the two clock ports and holds the other low. Otherwise a pclk
+register that changes early in the cycle would race the clk_core register it
+feeds, which is clocked later through the deeper tree.
+
+A scan shift simulation through every chain and a short four-state simulation
+(no control output unknown after reset) are the project's own checks.
+
+
+Sizing parameter LANES
+======================
+
+``LANES`` is the one sizing parameter of ``pimd``: 4 planned, 2 to 5 accepted.
+The ID register reports it. The specification's size is 33,000 placed cells, and
+a placed design adds scan, tie cells on the SRAM pins, port buffers, the clock
+and scan-enable trees and hold buffers to the synthesized count, perhaps 10%.
+LANES is therefore chosen from a trial placement with scan, ties and port
+buffers, plus an allowance for the trees and hold buffers, as the value that
+comes nearest 33,000 placed cells.
+
+.. list-table:: Estimate before the trial placement
+   :header-rows: 1
+   :widths: 10 22 22
+
+   * - LANES
+     - synthesized estimate
+     - with 10% added
+   * - 2
+     - 27,000
+     - 29,700
+   * - 3
+     - 30,000
+     - 33,000
+   * - 4
+     - 33,000
+     - 36,300
+   * - 5
+     - 36,000
+     - 39,600
+
+The trial placement and the chosen value are recorded in runs/. Every accepted
+value meets the throughput limit if the coarse fill stays within the table in
+Operation and cycle budget.
+
+
+Verification
+============
+
+The Python model is bit-exact with the RTL and has its own tests
+(model/test_model.py). A generator in model/ writes the bench vectors into
+tests/cases/, and each case says in one line what it holds. The self-checking
+testbench tb/pimd_tb.sv drives the ports as Pterosaur-PIMD interface gives them,
+and compares every register and memory word it reads with the model's values.
+Its workload run measures the throughput and gives the switching activity for
+power.
