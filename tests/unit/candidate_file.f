@@ -1,0 +1,2 @@
+tests/unit/candidate_file_tb.sv
+rtl/pimd_candidate_file.sv

@@ -1,0 +1,6 @@
+tests/unit/subtract_tb.sv
+rtl/pimd_subtract.sv
+rtl/pimd_divider.sv
+rtl/pimd_clock_gate.sv
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
