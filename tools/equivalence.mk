@@ -1,0 +1,9 @@
+# Equivalence of the placed, scan-stitched netlist with the RTL, included by scripts/checks.mk
+
+EQUIVALENCE_DIR ?= build/checks/equivalence
+EQUIVALENCE_NETLIST ?= build/checks/netlist/pimd.v
+
+.PHONY: check-equivalence
+check-equivalence: $(EQUIVALENCE_NETLIST) tools/equivalence.sh
+	SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) EQUIVALENCE_THREADS=$(NUM_CORES) \
+	    LIB_FILES="$(SLOW_LIB_FILES)" tools/equivalence.sh $(EQUIVALENCE_DIR) $<

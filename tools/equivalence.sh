@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# eqcheck of a scan-stitched netlist against the RTL: tools/equivalence.sh WORK_DIR NETLIST
+set -euo pipefail
+
+if [[ $# -ne 2 ]]; then
+    echo "usage: $0 WORK_DIR NETLIST" >&2
+    exit 2
+fi
+: "${LIB_FILES:?LIB_FILES lists the cell Liberty first, then the SRAM views}"
+synthesis_tool=${SYNTHESIS_TOOL:-gatesyn}
+equivalence_tool=${EQUIVALENCE_TOOL:-eqcheck}
+threads=${EQUIVALENCE_THREADS:-4}
+budget=${EQUIVALENCE_BUDGET_S:-1800}
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$(realpath "$2")
+[[ -s $netlist ]] || { echo "EQUIVALENCE FAIL: no netlist $2" >&2; exit 1; }
+
+# eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its
+# working folder, so it runs in the real folder with its inputs one level below.
+mkdir -p "$1"
+work=$(realpath "$1")
+rm -rf "$work/reference" "$work/netlist"
+mkdir -p "$work/reference" "$work/netlist"
+rm -f "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/run.log"
+
+libs=()
+for lib in $LIB_FILES; do
+    libs+=("$(realpath "$lib")")
+done
+mapfile -t rtl < <(cd "$root" && python3 -c \
+    'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+
+start=$(date +%s)
+
+# Reference
+# Scan is added in the layout, so scan_out leaves the reference and the netlist.
+lib_options=()
+for lib in "${libs[@]}"; do
+    lib_options+=(--lib "$lib")
+done
+if ! (cd "$root" && $synthesis_tool ref --top pimd "${lib_options[@]}" --remove-port scan_out \
+        --threads "$threads" -o "$work/reference/pimd.v" --findings "$work/reference/findings.txt" \
+        "${rtl[@]}") > "$work/reference/ref.log" 2>&1; then
+    cat "$work/reference/ref.log" >&2
+    echo "EQUIVALENCE FAIL: no reference" >&2
+    exit 1
+fi
+if grep -q '^stop' "$work/reference/findings.txt"; then
+    grep '^stop' "$work/reference/findings.txt" >&2
+    echo "EQUIVALENCE FAIL: the reference was stopped" >&2
+    exit 1
+fi
+
+# Netlist copy without scan_out
+python3 - "$netlist" "$work/netlist/pimd.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = text[:header_end]
+opening = header.index("(") + 1
+ports = [port.strip() for port in header[opening:].split(",")]
+if "scan_out" not in ports:
+    sys.exit("EQUIVALENCE FAIL: the netlist has no port scan_out")
+ports.remove("scan_out")
+text = header[:opening] + ",\n    ".join(ports) + text[header_end:]
+text, count = re.subn(r"^\s*output\s*\[3:0\]\s*scan_out\s*;", " wire [3:0] scan_out;", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit("EQUIVALENCE FAIL: no declaration of scan_out in the netlist")
+open(sys.argv[2], "w").write(text)
+EOF
+
+# Job
+# Both clocks are listed. With two clocks the control rule is off, so glitches and
+# crossings go unchecked here. Scan is held off, and test_mode low, which is the
+# functional mode that the RTL describes.
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['reference/pimd.v', 'reference/pimd.v.boxes']
+  - ['netlist/pimd.v', 'reference/pimd.v.boxes']
+verilog_design1_top: 'pimd'
+verilog_design2_top: 'pimd'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'pclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: $budget
+threads: $threads
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+# Proof
+status=0
+(cd "$work" && $equivalence_tool --config job.yaml) > "$work/run.log" 2>&1 || status=$?
+seconds=$(( $(date +%s) - start ))
+echo "equivalence: $seconds s, exit $status" >> "$work/run.log"
+grep -E 'Verdict|error|refused' "$work/run.log" | tail -5 || true
+
+# Only exit 0 passes: 1 is a difference, 2 no answer, 3 to 5 a refused input or a crash.
+if [[ $status -ne 0 ]] || ! grep -q 'Verdict: EQUIVALENT' "$work/run.log"; then
+    echo "EQUIVALENCE FAIL: exit $status after $seconds s, see $work/run.log" >&2
+    exit 1
+fi
+echo "netlist equals the RTL ($seconds s, $work/run.log)"
