@@ -11,7 +11,7 @@ behind every result is in the Pterosaur-PIMD specification, section Arithmetic.
 Ports
 =====
 
-The top module is ``pimd`` with the parameter ``LANES`` (default 4, 2 to 5
+The top module is ``pimd`` with the parameter ``LANES`` (default 2, 2 to 5
 accepted). Every input budget is the time left inside the block, from the pin to
 the first register's setup, at the slow corner. Every output budget is the time
 from the clock edge to the pin. The SDC drives every port from an sg13g2_buf_2
@@ -261,8 +261,8 @@ Register map
      - core
      - 0x00000000
 
-NN in the ID value is LANES, so four lanes read 0x50490104. Every other address
-is unmapped.
+NN in the ID value is LANES, so the default of two lanes reads 0x50490102. Every
+other address is unmapped.
 
 Identification and control
 --------------------------

@@ -182,12 +182,13 @@ In the coarse pass it compares P with the coarse threshold. A hit is written to
 the coarse list, one word a cycle at most, and offered to the candidate file
 through W0 in the same cycle. The hit count goes to the STATUS register.
 
-In the fine pass it keeps the best lag of the entry whose results are retiring.
-After the entry's last result it writes the entry's new power and amplitude
-through W1. It reads that entry through R1 for its stored centre lag. It also
-holds the best-peak register, which keeps the strongest entry result of the round
-(entry index, fine lag, window centre, P and both 32-bit correlations) for the
-subtraction unit. The register is cleared at the start of each round.
+In the fine pass it keeps the best lag of the entry whose results are retiring,
+and reads that entry through R1 for its stored centre lag. After the entry's
+last result it writes the whole entry back through W1, with the centre lag it
+read and the new power and amplitude. It also holds the best-peak register,
+which keeps the strongest entry result of the round (entry index, fine lag, P
+and both 32-bit correlations) for the subtraction unit. The register is cleared
+at the start of each round.
 
 Candidate file
 --------------
@@ -230,11 +231,11 @@ write ports, and each has one user:
      - FINE
      - ``r0_data_q`` in ``pimd_feeder``
    * - R1
-     - peak compare (entry whose results retire)
+     - centre lag for the fine write-back (entry whose results retire)
      - FINE
      - ``r1_data_q`` in ``pimd_peak_unit``
    * - R2
-     - subtraction (best entry of the round)
+     - subtraction window and retire (best entry of the round)
      - SUBTRACT
      - ``r2_data_q`` in ``pimd_subtract``
    * - R3
@@ -246,7 +247,8 @@ write ports, and each has one user:
      - COARSE
      -
    * - W1
-     - fine write-back (peak unit) or retire (subtraction unit)
+     - whole-entry write, fine write-back (peak unit) or retire (subtraction
+       unit)
      - FINE, SUBTRACT
      -
 
@@ -257,19 +259,20 @@ in cycle t+2.
 
 The sorted insert takes one cycle. The new power is compared with all 16 stored
 powers at once, the slot is selected and the entries below it move down. W1
-rewrites the power and amplitude of one entry and keeps its lag. The core's
-multiplexer gives W1 to the peak unit in FINE and to the subtraction unit in
-SUBTRACT. START and RERUN clear every field of all 16 entries, so an empty
-entry reads back as zero. The file exports ``live``, one bit an entry. What a
-read sees during a write, and how the write ports and the clear meet, is given
-in Pterosaur-PIMD interface, section Where requests meet.
+writes one whole entry. The peak unit writes back the lag it read through R1 and
+the subtraction unit the lag it read through R2, so the lag field keeps the
+coarse centre. The core's multiplexer gives W1 to the peak unit in FINE and to
+the subtraction unit in SUBTRACT. START and RERUN clear every field of all 16
+entries, so an empty entry reads back as zero. The file exports ``live``, one
+bit an entry. What a read sees during a write, and how the write ports and the
+clear meet, is given in Pterosaur-PIMD interface, section Where requests meet.
 
 Subtraction unit
 ----------------
 
 The subtraction unit starts on the best-peak register after a round whose best
-power is above the fine threshold. It reads the best entry through R2. It then
-runs these steps, one after the other:
+power is above the fine threshold. It reads the best entry through R2 for its
+centre lag. It then runs these steps, one after the other:
 
 1. Basis energy over the 480 basis samples of the entry's window, read from the
    full-rate basis.
@@ -282,7 +285,8 @@ runs these steps, one after the other:
 5. Read-modify-write of the residual from the source's lag to sample 1023. Every
    word is read, reduced by the scaled basis and written back, so the residual
    memory is busy in every cycle of this step.
-6. Retire of the entry through W1 (power 0, amplitude 0).
+6. Retire of the entry through W1 (the lag read through R2, power 0,
+   amplitude 0).
 
 The datapath runs on its own gated clock, and the unit signals ``done`` after the
 last residual write and the retire.
@@ -557,22 +561,24 @@ samples L and later, and the largest fine lag is 512.
 
 The fine power P is formed as in the coarse pass. The best lag of an entry is the
 one with the largest P, the lowest lag on ties. After the entry's last result, W1
-writes power = fp14(P) and amplitude = (sat(rhe(facc_i, 24), 8),
-sat(rhe(facc_q, 24), 8)) of the best lag. The lag field keeps the coarse centre,
-so the next round searches the same nine lags. A best P of 0 writes power 0 and
+writes the entry back with power = fp14(P) and amplitude =
+(sat(rhe(facc_i, 24), 8), sat(rhe(facc_q, 24), 8)) of the best lag. Its lag is
+the centre read through R1, so the lag field keeps the coarse centre and the
+next round searches the same nine lags. A best P of 0 writes power 0 and
 so retires the entry.
 
 The best-peak register keeps the strongest entry result of the round by its
-32-bit P, the earlier entry on ties. It holds the entry index, the fine lag L, P,
-facc_i, facc_q and the entry's centre c. The round ends the search if no entry
-was live or if the best P is at or below the fine threshold. The fine threshold is
-separate from the coarse one because the passes sum different numbers of samples
-at different rates.
+32-bit P, the earlier entry on ties. It holds the entry index, the fine lag L,
+P, facc_i and facc_q. The subtraction unit takes the centre c from the entry
+itself. The round ends the search if no entry was live or if the best P is at or
+below the fine threshold. The fine threshold is separate from the coarse one
+because the passes sum different numbers of samples at different rates.
 
 Subtraction
 -----------
 
-With c and L from the best-peak register and w = 540 - c, the basis energy is::
+With L from the best-peak register, c from the best entry (read through R2) and
+w = 540 - c, the basis energy is::
 
     E = sum over k = 0..479 of (bi^2 + bq^2) of bf[w + k]
 
@@ -1108,7 +1114,8 @@ A scan shift simulation through every chain and a short four-state simulation
 Sizing parameter LANES
 ======================
 
-``LANES`` is the one sizing parameter of ``pimd``: 4 planned, 2 to 5 accepted.
+``LANES`` is the one sizing parameter of ``pimd``, with 2 to 5 accepted. The
+plan's first guess was 4, and the trial placement chose 2, which is the default.
 The ID register reports it. The specification's size is 33,000 placed cells, and
 a placed design adds scan, tie cells on the SRAM pins, port buffers, the clock
 and scan-enable trees and hold buffers to the synthesized count, perhaps 10%.
@@ -1136,9 +1143,12 @@ comes nearest 33,000 placed cells.
      - 36,000
      - 39,600
 
-The trial placement and the chosen value are recorded in runs/. Every accepted
-value meets the throughput limit if the coarse fill stays within the table in
-Operation and cycle budget.
+The trial placement gave 45,928 placed cells at two lanes, 49,891 at three and
+53,733 at four. Every count is well above the estimate, because the units
+outside the lanes came out larger than planned. Two lanes come nearest 33,000,
+so ``LANES`` is 2. The runs are recorded in runs/. Every accepted value meets
+the throughput limit if the coarse fill stays within the table in Operation and
+cycle budget.
 
 
 Verification

@@ -1,6 +1,6 @@
 // Pterosaur-PIMD top
 module pimd #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk_core,
   input  logic        pclk,

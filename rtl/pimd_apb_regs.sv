@@ -5,7 +5,7 @@
 // Both handshake synchronizers reset to 1, so each side waits for the other's level to fall
 // after its own reset and never acts on a request or answer from before it.
 module pimd_apb_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        pclk,
   input  logic        pclk_rst_n,

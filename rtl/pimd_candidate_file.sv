@@ -1,7 +1,8 @@
 // Sixteen 40-bit candidates ({lag, power, amplitude Q, amplitude I}) held in flops.
 // A sorted insert (W0) compares the new power with all sixteen stored powers at once, and every
 // entry then keeps its value, takes the new entry or takes the entry above, so entry 15 falls out.
-// An update (W1) rewrites power and amplitude of one entry and keeps its lag (power 0 retires it).
+// An update (W1) rewrites one whole entry (power 0 retires it). Its users write back the lag they
+// read, so the lag field keeps the coarse centre.
 // Each read port registers its index and muxes the addressed entry out for the reader to register.
 module pimd_candidate_file (
   input  logic        clk,
@@ -15,6 +16,7 @@ module pimd_candidate_file (
 
   input  logic        update_valid,
   input  logic [3:0]  update_index,
+  input  logic [9:0]  update_lag,
   input  logic [13:0] update_power,
   input  logic [15:0] update_amplitude,
 
@@ -39,11 +41,13 @@ module pimd_candidate_file (
   logic [39:0] entry_q [ENTRIES];
   logic [39:0] entry_d [ENTRIES];
   logic [39:0] insert_entry;
+  logic [39:0] update_entry;
   logic [ENTRIES-1:0] stays;
   logic        insert_act;
   logic        update_act;
 
   assign insert_entry = {insert_lag, insert_power, insert_amplitude};
+  assign update_entry = {update_lag, update_power, update_amplitude};
   assign insert_act = insert_valid && !clear;
   assign update_act = update_valid && !clear;
 
@@ -72,7 +76,7 @@ module pimd_candidate_file (
       end else if (insert_valid && !stays[i]) begin
         entry_d[i] = shifted;
       end else if (update_valid && update_index == 4'(i)) begin
-        entry_d[i][29:0] = {update_power, update_amplitude};
+        entry_d[i] = update_entry;
       end
     end
 

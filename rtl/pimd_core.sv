@@ -4,7 +4,7 @@
 // units never meet at a port. Every core request is answered four cycles later with one
 // response pulse, whatever its kind.
 module pimd_core #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -90,7 +90,6 @@ module pimd_core #(
   logic        best_valid;
   logic [3:0]  best_index;
   logic [9:0]  best_lag;
-  logic [9:0]  best_centre;
   logic [31:0] best_power;
   logic [31:0] best_i;
   logic [31:0] best_q;
@@ -108,8 +107,10 @@ module pimd_core #(
   assign engine_idle = !feeder_busy && !lane_busy && !peak_busy;
 
   // Register requests
-  // The request fields stay in the APB block's registers until the next request, so they are
-  // decoded here without a copy.
+  // Commands, the snapshot load and the memory request are decoded from the request fields in
+  // the request cycle. The read answer takes only registered selects, because core_address
+  // arrives from the APB block across the die and its decode into the read multiplexer did not
+  // fit in one cycle.
   logic       select_ctrl;
   logic       select_status;
   logic       select_irq;
@@ -202,6 +203,46 @@ module pimd_core #(
     end
   end
 
+  // Answer selects
+  // One flag per kind of answer, all low for a write or a refused read, so the answer is zero
+  // there without a look at the request fields.
+  logic       answer_command_q;
+  logic       answer_status_q;
+  logic       answer_irq_q;
+  logic       answer_cycles_q;
+  logic       answer_memory_q;
+  logic       answer_source_q;
+  logic       answer_candidate_low_q;
+  logic       answer_candidate_high_q;
+  logic [7:0] source_slot_q;
+  logic [3:0] source_field_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_command_q        <= 1'b0;
+      answer_status_q         <= 1'b0;
+      answer_irq_q            <= 1'b0;
+      answer_cycles_q         <= 1'b0;
+      answer_memory_q         <= 1'b0;
+      answer_source_q         <= 1'b0;
+      answer_candidate_low_q  <= 1'b0;
+      answer_candidate_high_q <= 1'b0;
+      source_slot_q           <= 8'd0;
+      source_field_q          <= 4'd0;
+    end else if (core_request) begin
+      answer_command_q        <= core_write && select_ctrl;
+      answer_status_q         <= !core_write && select_status;
+      answer_irq_q            <= !core_write && select_irq;
+      answer_cycles_q         <= !core_write && select_cycles;
+      answer_memory_q         <= memory_read;
+      answer_source_q         <= !core_write && select_source;
+      answer_candidate_low_q  <= !core_write && select_candidate && !core_address[2];
+      answer_candidate_high_q <= !core_write && select_candidate && core_address[2];
+      source_slot_q           <= 8'd1 << core_address[6:4];
+      source_field_q          <= 4'd1 << core_address[3:2];
+    end
+  end
+
   // Candidate snapshot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,9 +285,13 @@ module pimd_core #(
   end
 
   // Read data
-  logic [2:0]  source_slot;
+  // The source word is picked in the cycle after the request, the register word in the next
+  // and the memory word in the last, when the memory read data is shown.
   logic [31:0] source_word;
+  logic [31:0] source_word_q;
   logic [31:0] status_word;
+  logic [31:0] register_word;
+  logic [31:0] register_word_q;
   logic [63:0] memory_word;
   logic [31:0] memory_data;
   logic [31:0] list_read_data;
@@ -255,24 +300,43 @@ module pimd_core #(
   logic [63:0] residual_read_data;
   logic [63:0] decimated_basis_read_data;
   logic [63:0] decimated_receive_read_data;
-  logic [31:0] read_data;
   logic [7:0]  hit_count;
-
-  assign source_slot = core_address[6:4];
 
   always_comb begin
     source_word = 32'd0;
-    if (source_valid_q[source_slot]) begin
-      case (core_address[3:2])
-        2'd0:    source_word = {1'b1, 14'd0, source_subtracted_q[source_slot], 6'd0, source_lag_q[source_slot]};
-        2'd1:    source_word = {source_amplitude_q_q[source_slot], source_amplitude_i_q[source_slot]};
-        2'd2:    source_word = {6'd0, source_distance_q[source_slot]};
-        default: source_word = source_power_q[source_slot];
-      endcase
+    for (int slot = 0; slot < 8; slot++) begin
+      if (source_slot_q[slot] && source_valid_q[slot]) begin
+        source_word = source_word
+            | ({32{source_field_q[0]}} & {1'b1, 14'd0, source_subtracted_q[slot], 6'd0, source_lag_q[slot]})
+            | ({32{source_field_q[1]}} & {source_amplitude_q_q[slot], source_amplitude_i_q[slot]})
+            | ({32{source_field_q[2]}} & {6'd0, source_distance_q[slot]})
+            | ({32{source_field_q[3]}} & source_power_q[slot]);
+      end
     end
   end
 
   assign status_word = {8'd0, hits_visible ? hit_count : 8'd0, 4'd0, sources, 1'b0, low_energy, lane_overflow, capture_valid, !stopped, state};
+
+  assign register_word = ({32{answer_status_q}} & status_word)
+                       | ({32{answer_irq_q}} & {31'd0, irq_done})
+                       | ({32{answer_cycles_q}} & {16'd0, coarse_cycles})
+                       | ({32{answer_source_q}} & source_word_q)
+                       | ({32{answer_candidate_low_q}} & {2'd0, r3_data_q[29:16], 6'd0, r3_data_q[39:30]})
+                       | ({32{answer_candidate_high_q}} & {16'd0, r3_data_q[15:0]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_word_q   <= 32'd0;
+      register_word_q <= 32'd0;
+    end else begin
+      if (request_stage_q[0]) begin
+        source_word_q <= source_word;
+      end
+      if (request_stage_q[1]) begin
+        register_word_q <= register_word;
+      end
+    end
+  end
 
   always_comb begin
     case (memory_select_q)
@@ -287,25 +351,6 @@ module pimd_core #(
 
   assign memory_data = memory_half_q ? memory_word[63:32] : memory_word[31:0];
 
-  always_comb begin
-    read_data = 32'd0;
-    if (select_status) begin
-      read_data = status_word;
-    end else if (select_irq) begin
-      read_data = {31'd0, irq_done};
-    end else if (select_cycles) begin
-      read_data = {16'd0, coarse_cycles};
-    end else if (select_memory) begin
-      read_data = memory_data;
-    end else if (select_source) begin
-      read_data = source_word;
-    end else if (select_candidate && !core_address[2]) begin
-      read_data = {2'd0, r3_data_q[29:16], 6'd0, r3_data_q[39:30]};
-    end else if (select_candidate) begin
-      read_data = {16'd0, r3_data_q[15:0]};
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_response  <= 1'b0;
@@ -314,8 +359,8 @@ module pimd_core #(
     end else begin
       core_response <= request_stage_q[2];
       if (request_stage_q[2]) begin
-        core_error     <= (core_write && select_ctrl) ? command_error : request_error_q;
-        core_read_data <= (core_write || request_error_q) ? 32'd0 : read_data;
+        core_error     <= answer_command_q ? command_error : request_error_q;
+        core_read_data <= answer_memory_q ? memory_data : register_word_q;
       end
     end
   end
@@ -565,6 +610,7 @@ module pimd_core #(
   logic [15:0] insert_amplitude;
   logic        peak_update_valid;
   logic [3:0]  peak_update_index;
+  logic [9:0]  peak_update_lag;
   logic [13:0] peak_update_power;
   logic [15:0] peak_update_amplitude;
   logic        r1_index_load;
@@ -594,6 +640,7 @@ module pimd_core #(
     .insert_amplitude (insert_amplitude),
     .update_valid     (peak_update_valid),
     .update_index     (peak_update_index),
+    .update_lag       (peak_update_lag),
     .update_power     (peak_update_power),
     .update_amplitude (peak_update_amplitude),
     .r1_index_load    (r1_index_load),
@@ -602,7 +649,6 @@ module pimd_core #(
     .best_valid       (best_valid),
     .best_index       (best_index),
     .best_lag         (best_lag),
-    .best_centre      (best_centre),
     .best_power       (best_power),
     .best_i           (best_i),
     .best_q           (best_q),
@@ -620,6 +666,7 @@ module pimd_core #(
   logic [39:0] r2_data;
   logic        subtract_update_valid;
   logic [3:0]  subtract_update_index;
+  logic [9:0]  subtract_update_lag;
   logic [13:0] subtract_update_power;
   logic [15:0] subtract_update_amplitude;
 
@@ -631,7 +678,6 @@ module pimd_core #(
     .best_valid          (best_valid),
     .best_index          (best_index),
     .best_lag            (best_lag),
-    .best_centre         (best_centre),
     .best_power          (best_power),
     .best_i              (best_i),
     .best_q              (best_q),
@@ -650,6 +696,7 @@ module pimd_core #(
     .r2_index            (r2_index),
     .update_valid        (subtract_update_valid),
     .update_index        (subtract_update_index),
+    .update_lag          (subtract_update_lag),
     .update_power        (subtract_update_power),
     .update_amplitude    (subtract_update_amplitude),
     .report_valid        (report_valid),
@@ -669,6 +716,7 @@ module pimd_core #(
   logic        file_insert_valid;
   logic        update_valid;
   logic [3:0]  update_index;
+  logic [9:0]  update_lag;
   logic [13:0] update_power;
   logic [15:0] update_amplitude;
 
@@ -677,6 +725,7 @@ module pimd_core #(
   always_comb begin
     update_valid     = 1'b0;
     update_index     = peak_update_index;
+    update_lag       = peak_update_lag;
     update_power     = peak_update_power;
     update_amplitude = peak_update_amplitude;
     if (state == FINE) begin
@@ -684,6 +733,7 @@ module pimd_core #(
     end else if (state == SUBTRACT) begin
       update_valid     = subtract_update_valid;
       update_index     = subtract_update_index;
+      update_lag       = subtract_update_lag;
       update_power     = subtract_update_power;
       update_amplitude = subtract_update_amplitude;
     end
@@ -699,6 +749,7 @@ module pimd_core #(
     .insert_amplitude (insert_amplitude),
     .update_valid     (update_valid),
     .update_index     (update_index),
+    .update_lag       (update_lag),
     .update_power     (update_power),
     .update_amplitude (update_amplitude),
     .r0_index_load    (r0_index_load),

@@ -5,7 +5,7 @@
 // after the last basis sample of the one before. The receive memory is time-shared between the two
 // stream readers on alternate cycles, which is exactly the rate a stream consumes during an overlap.
 module pimd_feeder #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -9,7 +9,7 @@
 // lane retires a cycle and a lane keeps its tags only until the last sample of
 // its next window.
 module pimd_lane_array #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,9 @@
 // Peak unit of the engine. Every lane retire is rounded to 16-bit I and Q, the next stage forms
 // the power P as one sum of two squares, and P takes its fp14 code in two more stages. In the
 // coarse pass a power above the threshold is written to the coarse list and offered to the
-// candidate file. In the fine pass we keep the best lag of each entry, write its power and
-// amplitude back when the entry's last retire has passed, and keep the round's strongest entry.
+// candidate file. In the fine pass we keep the best lag of each entry, write the entry back
+// with its new power and amplitude when its last retire has passed, and keep the round's
+// strongest entry.
 module pimd_peak_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +35,7 @@ module pimd_peak_unit (
   output logic [15:0] insert_amplitude,
   output logic        update_valid,
   output logic [3:0]  update_index,
+  output logic [9:0]  update_lag,
   output logic [13:0] update_power,
   output logic [15:0] update_amplitude,
   output logic        r1_index_load,
@@ -44,7 +46,6 @@ module pimd_peak_unit (
   output logic        best_valid,
   output logic [3:0]  best_index,
   output logic [9:0]  best_lag,
-  output logic [9:0]  best_centre,
   output logic [31:0] best_power,
   output logic [31:0] best_i,
   output logic [31:0] best_q,
@@ -108,8 +109,8 @@ module pimd_peak_unit (
   end
 
   // Entry read for the centre lag
-  // Every fine retire loads its entry index, so r1_data_q shows the lag field of an item's
-  // entry in the cycle after the item leaves stage 2. Power and amplitude are not needed.
+  // Every fine retire loads its entry index, so r1_data_q holds the lag field of an item's
+  // entry while the item is in stage 3. The write-back returns that lag to the file.
   logic [9:0]  r1_data_q;
   logic        unused_r1_fields;
 
@@ -214,32 +215,28 @@ module pimd_peak_unit (
 
   // Best peak of the round
   // Entries finish in index order, so a later entry must be strictly stronger to replace.
-  // In the cycle of entry_end, r1_data_q holds the lag field read for the entry's last retire.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_valid  <= 1'b0;
-      best_index  <= 4'd0;
-      best_lag    <= 10'd0;
-      best_centre <= 10'd0;
-      best_power  <= 32'd0;
-      best_i      <= 32'd0;
-      best_q      <= 32'd0;
+      best_valid <= 1'b0;
+      best_index <= 4'd0;
+      best_lag   <= 10'd0;
+      best_power <= 32'd0;
+      best_i     <= 32'd0;
+      best_q     <= 32'd0;
     end else if (round_start) begin
-      best_valid  <= 1'b0;
-      best_index  <= 4'd0;
-      best_lag    <= 10'd0;
-      best_centre <= 10'd0;
-      best_power  <= 32'd0;
-      best_i      <= 32'd0;
-      best_q      <= 32'd0;
+      best_valid <= 1'b0;
+      best_index <= 4'd0;
+      best_lag   <= 10'd0;
+      best_power <= 32'd0;
+      best_i     <= 32'd0;
+      best_q     <= 32'd0;
     end else if (entry_end && (!best_valid || (entry_power > best_power))) begin
-      best_valid  <= 1'b1;
-      best_index  <= entry_index;
-      best_lag    <= entry_lag;
-      best_centre <= r1_data_q;
-      best_power  <= entry_power;
-      best_i      <= entry_i;
-      best_q      <= entry_q;
+      best_valid <= 1'b1;
+      best_index <= entry_index;
+      best_lag   <= entry_lag;
+      best_power <= entry_power;
+      best_i     <= entry_i;
+      best_q     <= entry_q;
     end
   end
 
@@ -295,6 +292,7 @@ module pimd_peak_unit (
   logic [6:0]  s4_lag;
   logic [3:0]  s4_entry;
   logic        s4_final;
+  logic [9:0]  s4_centre;
   logic        s4_take;
   logic        s4_hit;
   logic [4:0]  s4_shift;
@@ -325,6 +323,7 @@ module pimd_peak_unit (
     s4_lag       <= s3_lag;
     s4_entry     <= s3_entry;
     s4_final     <= s3_final;
+    s4_centre    <= r1_data_q;
     s4_take      <= s3_take;
     s4_hit       <= s3_hit;
     s4_shift     <= s3_shift;
@@ -415,8 +414,10 @@ module pimd_peak_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_index <= 4'd0;
+      update_lag   <= 10'd0;
     end else if (fine_last) begin
       update_index <= s4_entry;
+      update_lag   <= s4_centre;
     end
   end
 

@@ -2,8 +2,8 @@
 // over the window bf[540 - c .. 540 - c + 479], and either report the source with zero
 // amplitude (E below the floor) or divide both correlations by E, report, and subtract
 // A x bf[m - L] from the residual for m = L .. 1023 by read-modify-write. The entry is then
-// retired through W1. Four shared multipliers square the basis in the energy sum and form the
-// complex product in the update, one residual sample a cycle.
+// retired through W1 with the lag that R2 gave. Four shared multipliers square the basis in the
+// energy sum and form the complex product in the update, one residual sample a cycle.
 module pimd_subtract (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +14,6 @@ module pimd_subtract (
   input  logic        best_valid,
   input  logic [3:0]  best_index,
   input  logic [9:0]  best_lag,
-  input  logic [9:0]  best_centre,
   input  logic [31:0] best_power,
   input  logic [31:0] best_i,
   input  logic [31:0] best_q,
@@ -39,6 +38,7 @@ module pimd_subtract (
   input  logic [39:0] r2_data,
   output logic        update_valid,
   output logic [3:0]  update_index,
+  output logic [9:0]  update_lag,
   output logic [13:0] update_power,
   output logic [15:0] update_amplitude,
 
@@ -564,16 +564,14 @@ module pimd_subtract (
   assign report_amplitude_i = amplitude_i;
   assign report_amplitude_q = amplitude_q;
   assign update_index       = r2_index;
+  assign update_lag         = r2_data_q;
   assign update_power       = 14'd0;
   assign update_amplitude   = 16'd0;
 
   // Checks
-  // The entry read through R2 must be the live entry whose centre the peak unit kept.
+  // The best entry read through R2 must still be live.
   entry_is_live: assert property (@(posedge clk)
       (state == ENTRY) && (step == 2'd1) |-> r2_data[29:16] != 14'd0);
-
-  entry_matches_best: assert property (@(posedge clk)
-      (state == ENTRY) && (step == 2'd2) |-> r2_data_q == best_centre);
 
   one_residual_access: assert property (@(posedge clk)
       residual_write_next |-> !residual_read_next);

@@ -14,6 +14,7 @@ module candidate_file_tb;
   logic [15:0] insert_amplitude = '0;
   logic        update_valid = 1'b0;
   logic [3:0]  update_index = '0;
+  logic [9:0]  update_lag = '0;
   logic [13:0] update_power = '0;
   logic [15:0] update_amplitude = '0;
   logic        index_load [4];
@@ -33,6 +34,7 @@ module candidate_file_tb;
     .insert_amplitude (insert_amplitude),
     .update_valid     (update_valid),
     .update_index     (update_index),
+    .update_lag       (update_lag),
     .update_power     (update_power),
     .update_amplitude (update_amplitude),
     .r0_index_load    (index_load[0]),
@@ -63,6 +65,7 @@ module candidate_file_tb;
   int at_bottom = 0;
   int updates = 0;
   int retires = 0;
+  int moved_lags = 0;
   int clears = 0;
   int clear_collisions = 0;
 
@@ -172,13 +175,22 @@ module candidate_file_tb;
     end
   endtask
 
+  // An update writes the whole entry. Its users write back the lag they read, but a new lag
+  // is given now and then to show that the port takes all 40 bits.
   task automatic drive_update(logic [3:0] where, logic [13:0] power);
     update_valid = 1'b1;
     update_index = where;
+    update_lag = model[where][39:30];
+    if ($urandom_range(0, 3) == 0) begin
+      update_lag = 10'($urandom);
+    end
     update_power = power;
     update_amplitude = 16'($urandom);
     if (!clear) begin
-      model[where][29:0] = {update_power, update_amplitude};
+      if (update_lag != model[where][39:30]) begin
+        moved_lags++;
+      end
+      model[where] = {update_lag, update_power, update_amplitude};
       updates++;
       if (power == 0) begin
         retires++;
@@ -262,8 +274,8 @@ module candidate_file_tb;
     end
 
     $display("candidate_file_tb: inserts %0d (ties %0d, at top %0d, at bottom %0d, dropped %0d)", inserts, ties, at_top, at_bottom, dropped);
-    $display("candidate_file_tb: updates %0d (retires %0d), clears %0d (with a write %0d)", updates, retires, clears, clear_collisions);
-    if (ties < 100 || at_top < 100 || at_bottom < 100 || dropped < 100 || retires < 100 || clear_collisions < 20) begin
+    $display("candidate_file_tb: updates %0d (retires %0d, new lag %0d), clears %0d (with a write %0d)", updates, retires, moved_lags, clears, clear_collisions);
+    if (ties < 100 || at_top < 100 || at_bottom < 100 || dropped < 100 || retires < 100 || moved_lags < 100 || clear_collisions < 20) begin
       errors++;
       $error("stimulus missed a case");
     end

@@ -3,7 +3,7 @@
 
 module core_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 2;
 
   localparam logic [11:0] ADDRESS_CTRL          = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS        = 12'h008;

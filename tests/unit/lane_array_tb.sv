@@ -1,7 +1,7 @@
 // Unit testbench for pimd_lane_array
 module lane_array_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 2;
   localparam int CYCLES = 3000;
   localparam int LATENCY = 6;
   localparam int MIN_WINDOW = (LANES > 4) ? LANES : 4;

@@ -56,23 +56,24 @@ def compare_peak(path, tally):
             key = (int(fields[1]), int(fields[2]))
             entries.setdefault(key, []).append((int(fields[3]), hex32(fields[4]), hex32(fields[5])))
         elif kind == "update":
-            updates.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
+            updates.append((int(fields[1]), int(fields[2]), int(fields[3], 16), int(fields[4], 16)))
         elif kind == "best":
-            # Entries of the round in the order of their retires, as the file visits them
-            best = (0, 0, 0, 0, 0, 0, 0)
+            # Entries of the round in the order of their retires, as the file visits them. The
+            # write-back returns the entry's centre as its lag.
+            best = (0, 0, 0, 0, 0, 0)
             best_power = -1
             for (index, centre), results in entries.items():
                 powers = [model.power16(acc_i, acc_q) for _, acc_i, acc_q in results]
                 pick = int(np.argmax(powers))
                 lag, acc_i, acc_q = results[pick]
-                expected = (index, model.fp14(powers[pick]), amplitude_word(acc_i, acc_q))
+                expected = (index, centre, model.fp14(powers[pick]), amplitude_word(acc_i, acc_q))
                 seen = updates.pop(0) if updates else None
                 tally.check(seen == expected, f"W1 of entry {index}: {seen}, model {expected}")
                 if powers[pick] > best_power:
                     best_power = powers[pick]
-                    best = (1, index, lag, centre, powers[pick], acc_i & 0xFFFFFFFF, acc_q & 0xFFFFFFFF)
-            seen = (int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]),
-                    int(fields[5], 16), int(fields[6], 16), int(fields[7], 16))
+                    best = (1, index, lag, powers[pick], acc_i & 0xFFFFFFFF, acc_q & 0xFFFFFFFF)
+            seen = (int(fields[1]), int(fields[2]), int(fields[3]),
+                    int(fields[4], 16), int(fields[5], 16), int(fields[6], 16))
             tally.check(seen == best, f"best peak {seen}, model {best}")
             entries.clear()
         else:

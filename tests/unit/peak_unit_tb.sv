@@ -32,6 +32,7 @@ module peak_unit_tb;
   logic [15:0] insert_amplitude;
   logic        update_valid;
   logic [3:0]  update_index;
+  logic [9:0]  update_lag;
   logic [13:0] update_power;
   logic [15:0] update_amplitude;
   logic        r1_index_load;
@@ -39,7 +40,6 @@ module peak_unit_tb;
   logic        best_valid;
   logic [3:0]  best_index;
   logic [9:0]  best_lag;
-  logic [9:0]  best_centre;
   logic [31:0] best_power;
   logic [31:0] best_i;
   logic [31:0] best_q;
@@ -69,6 +69,7 @@ module peak_unit_tb;
     .insert_amplitude (insert_amplitude),
     .update_valid     (update_valid),
     .update_index     (update_index),
+    .update_lag       (update_lag),
     .update_power     (update_power),
     .update_amplitude (update_amplitude),
     .r1_index_load    (r1_index_load),
@@ -76,7 +77,6 @@ module peak_unit_tb;
     .best_valid       (best_valid),
     .best_index       (best_index),
     .best_lag         (best_lag),
-    .best_centre      (best_centre),
     .best_power       (best_power),
     .best_i           (best_i),
     .best_q           (best_q),
@@ -284,6 +284,7 @@ module peak_unit_tb;
 
   typedef struct {
     logic [3:0]  index;
+    logic [9:0]  lag;
     logic [13:0] power;
     logic [15:0] amplitude;
   } update_t;
@@ -345,10 +346,13 @@ module peak_unit_tb;
         update_t expected;
         expected = updates.pop_front();
         if (dump != 0) begin
-          $fdisplay(dump, "update %0d %04h %04h", update_index, update_power, update_amplitude);
+          $fdisplay(dump, "update %0d %0d %04h %04h", update_index, update_lag, update_power,
+                    update_amplitude);
         end
         check("update", update_index == expected.index,
               $sformatf("W1 index %0d, expected %0d", update_index, expected.index));
+        check("update", update_lag == expected.lag,
+              $sformatf("W1 lag %0d, expected %0d", update_lag, expected.lag));
         check("update", update_power == expected.power,
               $sformatf("W1 power %04h, expected %04h", update_power, expected.power));
         check("update", update_amplitude == expected.amplitude,
@@ -450,7 +454,6 @@ module peak_unit_tb;
     logic        expect_valid;
     logic [3:0]  expect_index;
     logic [9:0]  expect_lag;
-    logic [9:0]  expect_centre;
     longint      expect_power;
     logic [31:0] expect_i;
     logic [31:0] expect_q;
@@ -459,7 +462,6 @@ module peak_unit_tb;
     expect_valid = 1'b0;
     expect_index = '0;
     expect_lag = '0;
-    expect_centre = '0;
     expect_power = 0;
     expect_i = '0;
     expect_q = '0;
@@ -564,6 +566,7 @@ module peak_unit_tb;
       end
 
       expected.index = entries[e].index;
+      expected.lag = entries[e].centre;
       expected.power = 14'(fp14(entry_power));
       expected.amplitude = acc_amplitude(entry_i, entry_q);
       updates.push_back(expected);
@@ -571,7 +574,6 @@ module peak_unit_tb;
         expect_valid = 1'b1;
         expect_index = entries[e].index;
         expect_lag = entry_lag;
-        expect_centre = entries[e].centre;
         expect_power = entry_power;
         expect_i = entry_i;
         expect_q = entry_q;
@@ -580,8 +582,8 @@ module peak_unit_tb;
 
     wait_idle();
     if (dump != 0) begin
-      $fdisplay(dump, "best %0d %0d %0d %0d %08h %08h %08h", best_valid, best_index, best_lag, best_centre,
-                best_power, best_i, best_q);
+      $fdisplay(dump, "best %0d %0d %0d %08h %08h %08h", best_valid, best_index, best_lag, best_power,
+                best_i, best_q);
     end
     check("update", updates.size() == 0, $sformatf("%0d W1 updates missing", updates.size()));
     updates.delete();
@@ -589,8 +591,6 @@ module peak_unit_tb;
     check("best", best_index == expect_index,
           $sformatf("best index %0d, expected %0d", best_index, expect_index));
     check("best", best_lag == expect_lag, $sformatf("best lag %0d, expected %0d", best_lag, expect_lag));
-    check("best", best_centre == expect_centre,
-          $sformatf("best centre %0d, expected %0d", best_centre, expect_centre));
     check("best", best_power == 32'(expect_power),
           $sformatf("best power %0d, expected %0d", best_power, expect_power));
     check("best", best_i == expect_i, $sformatf("best i %08h, expected %08h", best_i, expect_i));
@@ -611,6 +611,7 @@ module peak_unit_tb;
     centre_table[7] = 10'd40;
     acc = 32'h0123_0000;
     expected.index = 4'd7;
+    expected.lag = 10'd40;
     expected.power = 14'(fp14(acc_power(acc, acc)));
     expected.amplitude = acc_amplitude(acc, acc);
     updates.push_back(expected);
@@ -620,11 +621,10 @@ module peak_unit_tb;
     retire(10'd40, acc, acc, 4'd7, 1'b1, 0);
     wait_idle();
     if (dump != 0) begin
-      $fdisplay(dump, "best %0d %0d %0d %0d %08h %08h %08h", best_valid, best_index, best_lag, best_centre,
-                best_power, best_i, best_q);
+      $fdisplay(dump, "best %0d %0d %0d %08h %08h %08h", best_valid, best_index, best_lag, best_power,
+                best_i, best_q);
     end
-    check("best", best_valid && (best_index == 4'd7) && (best_lag == 10'd40) && (best_centre == 10'd40),
-          "single entry");
+    check("best", best_valid && (best_index == 4'd7) && (best_lag == 10'd40), "single entry");
     check("update", updates.size() == 0, "single entry W1 missing");
     pass_fine <= 1'b0;
     @(posedge clk);
@@ -644,8 +644,8 @@ module peak_unit_tb;
                    && (hit_count == 8'd0), "outputs after reset");
     check("reset", !$isunknown({list_write, list_address, list_data, hit_count, insert_valid, insert_lag,
                                 insert_power, insert_amplitude, update_valid, update_index, update_power,
-                                update_amplitude, r1_index_load, r1_index, best_valid, best_index, best_lag,
-                                best_centre, best_power, best_i, best_q, busy}),
+                                update_amplitude, update_lag, r1_index_load, r1_index, best_valid, best_index,
+                                best_lag, best_power, best_i, best_q, busy}),
           "unknown output after reset");
 
     // Coarse passes: a middle threshold, every nonzero power (128 hits), nothing

@@ -15,7 +15,8 @@ module subtract_tb;
 
   // Fault injection
   // +fault=NAME corrupts one input of a DUT (never the reference), to show that the checks
-  // of that group catch it: divider, energy, residual, velocity, index, floor, best_valid.
+  // of that group catch it: divider, energy, residual, velocity, index, floor, best_valid,
+  // centre.
   string fault = "";
 
   // +dump=FILE writes every DUT result with its inputs, for model_compare.py
@@ -166,7 +167,6 @@ module subtract_tb;
   logic        best_valid = 1'b0;
   logic [3:0]  best_index = '0;
   logic [9:0]  best_lag = '0;
-  logic [9:0]  best_centre = '0;
   logic [31:0] best_power = '0;
   logic [31:0] best_i = '0;
   logic [31:0] best_q = '0;
@@ -185,6 +185,7 @@ module subtract_tb;
   logic [39:0] r2_data;
   logic        update_valid;
   logic [3:0]  update_index;
+  logic [9:0]  update_lag;
   logic [13:0] update_power;
   logic [15:0] update_amplitude;
   logic        report_valid;
@@ -205,7 +206,6 @@ module subtract_tb;
     .best_valid          (best_valid),
     .best_index          (best_index),
     .best_lag            (best_lag),
-    .best_centre         (best_centre),
     .best_power          (best_power),
     .best_i              (best_i),
     .best_q              (best_q),
@@ -224,6 +224,7 @@ module subtract_tb;
     .r2_data             (r2_data),
     .update_valid        (update_valid),
     .update_index        (update_index),
+    .update_lag          (update_lag),
     .update_power        (update_power),
     .update_amplitude    (update_amplitude),
     .report_valid        (report_valid),
@@ -313,7 +314,7 @@ module subtract_tb;
   logic        seen_subtracted;
   logic        seen_low_energy;
   logic [3:0]  seen_index;
-  logic [29:0] seen_retire;
+  logic [39:0] seen_retire;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -339,7 +340,7 @@ module subtract_tb;
       update_count++;
       update_cycle <= cycle;
       seen_index = update_index;
-      seen_retire = {update_power, update_amplitude};
+      seen_retire = {update_lag, update_power, update_amplitude};
     end
     if (rst_n && done) done_cycle <= cycle;
   end
@@ -418,11 +419,10 @@ module subtract_tb;
       residual_memory[WORDS - 3] ^= 64'h0000_0000_0100_0000;
     end
     file_index = 4'($urandom);
-    file_centre = centre;
+    file_centre = (fault == "centre") ? centre ^ 10'd4 : centre;
     best_valid <= (fault != "best_valid");
     best_index <= (fault == "index") ? file_index ^ 4'd1 : file_index;
     best_lag <= lag;
-    best_centre <= centre;
     best_power <= $urandom;
     best_i <= facc_i;
     best_q <= facc_q;
@@ -462,7 +462,9 @@ module subtract_tb;
                     $signed(expected_q), energy));
     check("retire", update_count == 1, $sformatf("%s: %0d W1 retires", name, update_count));
     check("retire", seen_index == file_index, $sformatf("%s: retire index %0d", name, seen_index));
-    check("retire", seen_retire == 30'd0, $sformatf("%s: retire power and amplitude", name));
+    check("retire", seen_retire == {centre, 30'd0},
+          $sformatf("%s: retire wrote %010h, expected lag %0d with power and amplitude 0", name,
+                    seen_retire, centre));
     check("retire", (report_cycle < update_cycle) && (update_cycle < done_cycle),
           $sformatf("%s: report, retire and done out of order", name));
 
@@ -537,7 +539,7 @@ module subtract_tb;
                    && !r2_index_load, "outputs after reset");
     check("reset", !$isunknown({basis_enable, basis_address, residual_enable, residual_write, residual_address,
                                 residual_write_data, r2_index_load, r2_index, update_valid, update_index,
-                                update_power, update_amplitude, report_valid, report_amplitude_i,
+                                update_lag, update_power, update_amplitude, report_valid, report_amplitude_i,
                                 report_amplitude_q, report_distance, report_subtracted, low_energy, done}),
           "unknown output after reset");
 
