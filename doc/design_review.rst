@@ -29,7 +29,7 @@ eased.
        and Q. Power 0 marks an empty entry. A new entry goes below equal powers.
      - model/test_model.py, case equal_powers (equal powers, more than 16 hits,
        insert order checked bit-exact), tb run sorting
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-2
      - After the fine pass, entry 0 need not hold the strongest fine peak. A
        source 1.5 times stronger at delay 4l+2 is halved on both neighbouring
@@ -42,7 +42,7 @@ eased.
        works from it and retires the entry through W1. Fine windows centre on
        the stored lag.
      - case order_differs, tb run fine_order
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-3
      - Neither domain saw the other's reset. A START written while rst_core_n
        was low completed without error and ran after the reset. presetn alone
@@ -55,7 +55,7 @@ eased.
        sides.
      - tb runs core_reset and pclk_reset (each reset alone in mid-traffic, and
        an access in the first cycle after each reset ends)
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-4
      - A coarse hit (7-bit lag, 31-bit power) took two words of the single-port
        coarse list. Hits on adjacent lags retire in consecutive cycles and
@@ -65,16 +65,16 @@ eased.
        one write a cycle. APB reads of the list are refused while the sequencer
        is busy (widened to every memory by R2-3).
      - case all_hits (threshold 0, every lag a hit, list read back whole)
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-5
      - At three or five lanes the last coarse group computed lags 128 and 129,
        outside the 128 required. They wrapped the 7-bit lag and overflowed the
        list with 130 hits.
      - medium
      - A lane whose lag lies outside the pass neither accumulates nor retires.
-     - tb run workload on case all_hits at each accepted LANES value, hit count
-       128, with a record in runs/
-     - open until the runs at every lane count are recorded
+     - engine bench (tests/unit/core_tb.sv) on case all_hits at each accepted
+       LANES value, hit count 128, recorded in runs/
+     - passes at 2, 3, 4 and 5 lanes (runs E2 to E5)
    * - DR-6
      - Without overlap a lane group costs 768 + LANES - 1 cycles, so four lanes
        needed 24,672 cycles against the 24,576 stated.
@@ -83,7 +83,7 @@ eased.
        ceil(128 / LANES) x 768 + LANES - 1 cycles plus fill, and the limit is
        coarse_cycles x lanes at most 100,270.
      - tb run workload (figures coarse_cycles and lanes)
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-7
      - A 40-bit entry is read as two APB words at least five clk_core cycles
        apart. An insert between them shifts another entry into the slot, so the
@@ -94,7 +94,7 @@ eased.
        register to the snapshot.
      - tb run busy_access (entries read during the coarse pass, both words
        checked to come from one entry), per-port timing report in runs/
-     - open until the first full bench run and the first routed run
+     - bench passes (run B1); routed port report still to come
    * - DR-8
      - A near-silent basis window (energy 17) under a full-scale receive gave a
        quotient of 2,047, and subtracting 16 x 2,047 from a residual sample of
@@ -104,7 +104,7 @@ eased.
        source whose basis energy is below a programmed floor is reported but
        not subtracted.
      - model/test_model.py, case tiny_basis, tb run energy_floor
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-9
      - One threshold served coarse and fine powers, whose scales differ by the
        number of samples summed (768 decimated against 480 full-rate) and by
@@ -114,7 +114,7 @@ eased.
      - A separate fine threshold, in fine-power units, ends the search. The
        model fixes where the decimated sums are narrowed.
      - case weak_beside_strong
-     - open until the first full bench run
+     - passes (bench run B1)
    * - DR-10
      - The kit's SRAM input hold at the slow corner is 0.85 ns on A_ADDR and up
        to 1.05 ns on A_DIN and A_BM. Registers clocked with the macro missed it
@@ -135,7 +135,7 @@ eased.
        plus an allowance for the trees and hold buffers.
      - run record in runs/ of the first synthesis and the trial placement, with
        the chosen LANES
-     - open until the trial placement is recorded
+     - recorded (runs P1 to P3), LANES = 2
    * - DR-12
      - A 4 KB APB space could not also window the 4 KB full-rate receive memory
        next to the coarse list, candidates, results and registers.
@@ -143,7 +143,7 @@ eased.
      - The memories are read indirectly, through MEM_ADDR and MEM_DATA.
      - case workload (every memory read back through MEM_DATA), tb run
        registers
-     - open until the first full bench run
+     - passes (bench run B1)
    * - R2-1
      - Subtraction could not clean the receive samples that shorter-lag
        candidates used. With a strong source at lag 500 and one 30 dB weaker at
@@ -156,7 +156,7 @@ eased.
        receive samples used lie in 536 to 1023. The same window gives the basis
        energy.
      - model/test_model.py, case late_and_early
-     - open until the first full bench run
+     - passes (bench run B1)
    * - R2-2
      - The fine write-back moved the search window. With a strong source at lag
        108 and a weaker one at 99, coarse lag 25 (centre 100) passes and 24 does
@@ -167,7 +167,7 @@ eased.
        keeps the coarse centre. The reported lag comes from the best-peak
        register.
      - case window_drift
-     - open until the first full bench run
+     - passes (bench run B1)
    * - R2-3
      - An APB read of a busy single-port memory had no access slot and no
        defined outcome, for example a residual read during SUBTRACT, whose
@@ -177,7 +177,7 @@ eased.
        sequencer is in IDLE or DONE, decided in clk_core. The memory table's
        readers were corrected.
      - tb run busy_access
-     - open until the first full bench run
+     - passes (bench run B1)
    * - R2-4
      - Scan capture raced between the two clock domains, and no mode timed it.
        With both clock ports pulsed in phase, a pclk register changed at about
@@ -199,7 +199,7 @@ eased.
        the command or raises apb_pready, and if a reset shows it drops the
        command or returns PSLVERR.
      - tb runs core_reset and pclk_reset
-     - open until the first full bench run
+     - passes (bench run B1)
    * - R2-6
      - Below the energy floor one source was reported several times. A source
        at lag 102 lies midway between coarse lags 25 and 26, both entries find
@@ -208,4 +208,4 @@ eased.
      - After a source that is reported without subtraction the search ends,
        and the low-energy status bit is set.
      - case split_peak, tb run energy_floor
-     - open until the first full bench run
+     - passes (bench run B1)
