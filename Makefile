@@ -8,7 +8,45 @@ include tools/tools.mk
 all: place
 
 # ---------------------------------------------------------------------------
-# Layout flow: synthesis, floorplan and placement
+# Model, unit benches and sign-off's function checks
+# ---------------------------------------------------------------------------
+
+UNIT_BENCHES := wrappers candidate_file apb_regs lane_array capture peak_unit subtract
+CASES := $(notdir $(wildcard tests/cases/*))
+CI_BUILD := build/ci
+
+.PHONY: model-test cases-check unit-test core-test bench-signoff
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# The committed vectors are the generator's output.
+cases-check:
+	rm -rf $(CI_BUILD)/cases
+	python3 model/gen_cases.py --output $(CI_BUILD)/cases
+	diff -r tests/cases $(CI_BUILD)/cases
+
+unit-test:
+	mkdir -p $(CI_BUILD)/unit
+	set -e; for bench in $(UNIT_BENCHES); do \
+	    $(SIMULATE) -f tests/unit/$$bench.f --top $${bench}_tb --seed 1 --timescale 1ns/1ps \
+	        > $(CI_BUILD)/unit/$$bench.log 2>&1 || { tail -n 20 $(CI_BUILD)/unit/$$bench.log; exit 1; }; \
+	    tail -n 1 $(CI_BUILD)/unit/$$bench.log; \
+	done
+
+core-test:
+	mkdir -p $(CI_BUILD)/unit
+	set -e; for name in $(CASES); do \
+	    $(SIMULATE) -f tests/unit/core.f --top core_tb --seed 1 --timescale 1ns/1ps +case=tests/cases/$$name \
+	        > $(CI_BUILD)/unit/core_$$name.log 2>&1 || { tail -n 20 $(CI_BUILD)/unit/core_$$name.log; exit 1; }; \
+	    echo "$$name: $$(tail -n 2 $(CI_BUILD)/unit/core_$$name.log | head -n 1)"; \
+	done
+
+bench-signoff:
+	signoff run signoff/pimd.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff
+
+# ---------------------------------------------------------------------------
+# Layout flow: synthesis, floorplan, placement, clock tree, routing and GDS
 # ---------------------------------------------------------------------------
 
 include flow/config.mk
@@ -27,8 +65,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl \
                      flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/fastroute.tcl
 
-.PHONY: synth floorplan place flow-ci report-place check-floorplan early image
+.PHONY: synth floorplan place cts global-route route final gds layout \
+        flow-ci report-place report-timing check-floorplan early image
 
 synth: $(NETLIST)
 
@@ -50,6 +91,37 @@ place: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) do-place
 
+cts: place $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC)
+	$(ORFS) do-cts
+
+global-route: cts $(RESULTS)/5_1_grt.def
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS)
+	$(ORFS) do-5_1_grt
+
+route: global-route $(RESULTS)/5_2_route.def $(RESULTS)/5_route.def
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final stage writes its own DEF and netlist, ahead of extraction.
+final: route $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-final
+
+gds: final $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+layout: gds
+
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	STAGE_DB=$< STAGE_DEF=$@ $(LAYOUT) flow/write_def.tcl
 
@@ -57,6 +129,14 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 report-place: $(RESULTS)/3_place.odb
 	PIMD_MODE=func STAGE_DB=$< REPORT_DIR=$(FLOW_BUILD)/reports \
 	    $(LAYOUT) flow/report_place.tcl
+
+# Timing of a stage from the clock tree on, setup at the slow corner and hold at
+# the fast one: make report-timing STAGE=5_route
+STAGE ?= 6_final
+STAGE_PARASITICS = $(if $(filter 4_cts,$(STAGE)),placement,$(if $(filter 5_1_grt,$(STAGE)),global_routing,extraction))
+report-timing: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl flow/clock_report.tcl
+	STAGE_DB=$< STAGE_SDC=$(RESULTS)/$(STAGE).sdc PARASITICS=$(STAGE_PARASITICS) \
+	    REPORT_DIR=$(FLOW_BUILD)/reports $(LAYOUT) flow/report_timing.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(RESULTS)/3_place.def

@@ -61,8 +61,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves too. The hold margin is
-# for the SRAM inputs.
+# Liberty's fanout limit of 8 binds the tree's leaves too. No buffer distance is
+# given, because at 100 um the tree came out 27 levels deep, with 0.6 ns more
+# latency and a quarter more cells.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+
+# The SRAM clock pins are kept off the register tree and hung 0.8 ns ahead of it
+# afterwards, because the macros' input hold at the slow corner (up to 1.05 ns)
+# can't be met from registers clocked with them. Timing is repaired after that,
+# on the constraints read again with the tree built.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PIMD_SDC = $(SDC_FILE)
+export SRAM_CLOCK_ADVANCE = 0.8
+# The hold margin is for the SRAM inputs.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Fill
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows get plain
+# fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

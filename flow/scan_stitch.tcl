@@ -100,6 +100,45 @@ foreach unit $units {
     incr position [llength $members]
 }
 
+# Chain tails
+# A flop without a reset holds X after reset in the functional mode, and so
+# would scan_out. Each chain therefore ends on the reset flop of its last domain
+# that stands nearest its end, moved there from its place. Synchronizer stages
+# stay with their partners.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+            return 0
+        }
+    }
+    return 1
+}
+set synchronizers [concat [dict keys $followers] [dict values $followers]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set entries [lindex $chains $chain]
+    set last_domain [lindex $entries end 0]
+    set tail -1
+    for {set index [expr {[llength $entries] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $entries $index] domain inst
+        if {$domain ne $last_domain} {
+            break
+        }
+        if {$inst ni $synchronizers && [has_reset $inst]} {
+            set tail $index
+            break
+        }
+    }
+    if {$tail < 0} {
+        error "chain $chain has no reset flop in its last domain $last_domain to end on"
+    }
+    set entry [lindex $entries $tail]
+    lset chains $chain [linsert [lreplace $entries $tail $tail] end $entry]
+}
+
 # Stitching
 # A lockup latch (transparent while the launching clock is low) joins two
 # domains, so that the capturing flop sees the data a half period later.

@@ -3,10 +3,14 @@ include = "signoff/pimd.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout stage that the layout checks read, without its extension
+[vars]
+layout = "build/flow/results/ihp-sg13g2/pimd/base/6_final"
+
 [files]
 synth = "build/flow/synth/pimd.v"
-def = "build/flow/results/ihp-sg13g2/pimd/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pimd/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # The flow platform's copy of this view limits A_DOUT to 6.4e-14 pF, which no
 # wire meets; the kit's own views are otherwise the same and are used throughout.
@@ -79,3 +83,34 @@ scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
 reason = "each reset is released through a two-flop reset synchronizer in its own domain, and seen by the other domain through a reset-state synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_q", "u_apb_regs.acknowledge_q"]
+reason = "request and acknowledge levels of the four-phase handshake between the APB register file and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.coarse_threshold_q", "u_apb_regs.fine_threshold_q", "u_apb_regs.energy_floor_q", "u_apb_regs.velocity_q"]
+reason = "settings are held while a CTRL write is pending, and the sequencer copies them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_address_q", "u_apb_regs.hold_write_q", "u_apb_regs.hold_write_data_q", "u_apb_regs.hold_memory_address_q"]
+reason = "fields of a core access, held in pclk while the request is up and sampled in clk_core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_answer_data_q", "u_apb_regs.core_answer_error_q"]
+reason = "the core's answer, held in clk_core while the acknowledge is up and sampled in pclk on the synchronized acknowledge"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_core flops to pclk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["cap_tx_i[0]", "cap_tx_i[1]", "cap_tx_i[2]", "cap_tx_i[3]", "cap_tx_q[0]", "cap_tx_q[1]", "cap_tx_q[2]", "cap_tx_q[3]"]
+reason = "the basis is formed from the top 12 bits of the transmit sample, so its four low bits are not read"

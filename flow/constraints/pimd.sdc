@@ -2,7 +2,9 @@
 
 # PIMD_MODE names the mode. Sign-off times func and shift. The layout flow uses
 # layout, which has the func clocks with test_mode and scan_en left free and
-# timed, so that scan paths get hold repair and scan_en gets a buffer tree.
+# timed, so that scan paths get hold repair and scan_en gets a buffer tree. It
+# also keeps the hold checks between the two clocks, because in shift one tester
+# clock drives both ports and the crossings must then meet hold.
 if {[info exists ::env(PIMD_MODE)]} {
     set mode $::env(PIMD_MODE)
 } elseif {[info exists ::PIMD_MODE]} {
@@ -123,6 +125,8 @@ if {$mode ne "shift"} {
     set_max_delay 8.138 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
     # Answers to pclk are held the same way behind a synchronized acknowledge.
     set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+}
+if {$mode eq "func"} {
     # The clocks are asynchronous, so a crossing has no hold relation.
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
     # The same holds in the other direction.
