@@ -158,8 +158,14 @@ $(FLOW_BUILD)/pimd.png: $(RESULTS)/3_place.def flow/image.tcl
 OPENROAD ?= openroad
 LEFS = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
+# ---------------------------------------------------------------------------
+# Hand-off views: GDS, abstract, Liberty by corner, netlist, SPEF and SDC by mode
+# ---------------------------------------------------------------------------
+
+include flow/views.mk
+
 .PHONY: clean clean-flow
-clean: clean-flow
+clean: clean-flow clean-views
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -11,6 +11,7 @@ run   commit     stage reached         WNS     TNS     hold   overflow DRC   are
 P1    a4a8a58    detailed placement    +0.618  0       --     --       --    861,025   trial_placement.rst (LANES=4)
 P2    a4a8a58    detailed placement    +0.679  0       --     --       --    815,807   trial_placement.rst (LANES=3)
 P3    a4a8a58    detailed placement    +0.680  0       --     --       --    760,049   trial_placement.rst (LANES=2)
+R1    053d052    GDS                   +0.921  0       +0.071 966      0     799,711   first_route.rst
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
 
 Function runs

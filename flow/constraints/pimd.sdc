@@ -66,7 +66,11 @@ if {$mode eq "layout"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Timing views are written with PIMD_PORT_DRIVERS=0. The model would otherwise
+# count the clock port's driver into every arc, and the parent adds its own.
+if {![info exists ::env(PIMD_PORT_DRIVERS)] || $::env(PIMD_PORT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # On-chip variation

@@ -1,0 +1,91 @@
+# Hand-off views of the routed block, included by the Makefile
+
+VIEWS ?= build/views
+VIEWS_STAGE ?= $(RESULTS)/6_final
+
+# The stage is named by its absolute path, which no rule of the layout flow
+# matches, so make takes the routed files as they stand and never reruns the
+# flow to refresh them.
+VIEWS_DB := $(abspath $(VIEWS_STAGE).odb)
+VIEWS_GDS := $(abspath $(VIEWS_STAGE).gds)
+VIEWS_DEF := $(abspath $(VIEWS_STAGE).def)
+VIEWS_SPEF := $(abspath $(VIEWS_STAGE).spef)
+
+VIEWS_CORNERS := slow fast
+VIEWS_MODES := func shift
+VIEWS_FILES := $(VIEWS)/pimd.gds $(VIEWS)/pimd.lef $(VIEWS)/pimd.v $(VIEWS)/pimd.spef \
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/pimd_$(corner).lib) \
+               $(foreach mode,$(VIEWS_MODES),$(VIEWS)/pimd_$(mode).sdc)
+VIEWS_LOG = $(VIEWS)/logs/$(notdir $@).log
+
+STA ?= sta
+
+.PHONY: views views-candidate-ports check-views clean-views
+
+views: $(VIEWS_FILES) views-candidate-ports
+
+# Layout and parasitics
+$(VIEWS)/pimd.gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pimd.spef: $(VIEWS_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract
+$(VIEWS)/pimd.lef: $(VIEWS_DB) flow/write_abstract.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	VIEWS_DB=$< ABSTRACT_LEF=$@ $(LAYOUT) flow/write_abstract.tcl \
+	    > $(VIEWS_LOG) 2>&1 || { tail -n 20 $(VIEWS_LOG); exit 1; }
+
+# Scan-inserted netlist
+$(VIEWS)/pimd.v: $(VIEWS_DB) scripts/write_netlist.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	STAGE_DB=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl \
+	    > $(VIEWS_LOG) 2>&1 || { tail -n 20 $(VIEWS_LOG); exit 1; }
+
+# Constraints by mode, with the tree built
+$(foreach mode,$(VIEWS_MODES),$(VIEWS)/pimd_$(mode).sdc): $(VIEWS)/pimd_%.sdc: \
+        $(VIEWS_DB) $(VIEWS_SPEF) $(SDC) flow/write_mode_sdc.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	PIMD_MODE=$* PIMD_SDC=$(SDC) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) MODE_SDC=$@ \
+	    $(LAYOUT) flow/write_mode_sdc.tcl > $(VIEWS_LOG) 2>&1 || { tail -n 20 $(VIEWS_LOG); exit 1; }
+
+# The Liberty views are timed in the functional mode without port drivers.
+$(VIEWS)/model/pimd_model.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(SDC) flow/write_mode_sdc.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	PIMD_MODE=func PIMD_PORT_DRIVERS=0 PIMD_SDC=$(SDC) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    MODE_SDC=$@ $(LAYOUT) flow/write_mode_sdc.tcl > $(VIEWS_LOG) 2>&1 || { tail -n 20 $(VIEWS_LOG); exit 1; }
+
+# Liberty, one session a corner
+# A session with both corners loaded can give the fast view the slow corner's
+# clock-to-output.
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/pimd_$(corner).lib): $(VIEWS)/pimd_%.lib: \
+        $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model/pimd_model.sdc flow/write_timing_model.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) MODEL_SDC=$(VIEWS)/model/pimd_model.sdc \
+	    LIBERTY=$@ $(LAYOUT) flow/write_timing_model.tcl > $(VIEWS_LOG) 2>&1 || { tail -n 20 $(VIEWS_LOG); exit 1; }
+
+# Candidate file ports at the slow corner, on the routed parasitics
+views-candidate-ports:
+	$(MAKE) --no-print-directory check-candidate-ports CHECKS_DIR=$(VIEWS) \
+	    CANDIDATE_DB=$(VIEWS_DB) CANDIDATE_SPEF=$(VIEWS_SPEF)
+
+# Read-back of every view
+# The abstract, netlist and constraints are read by OpenROAD, and each Liberty
+# view by OpenSTA in a session of its own, the slow one first.
+VIEWS_SDCS := func $(VIEWS)/pimd_func.sdc shift $(VIEWS)/pimd_shift.sdc model $(VIEWS)/model/pimd_model.sdc
+
+check-views: $(VIEWS_FILES) $(VIEWS)/model/pimd_model.sdc scripts/check_views.tcl scripts/check_timing_view.tcl
+	KIT_LEFS="$(LEFS)" VIEWS_DEF=$(VIEWS_DEF) ABSTRACT_LEF=$(VIEWS)/pimd.lef VIEWS_NETLIST=$(VIEWS)/pimd.v \
+	    VIEWS_SDCS="$(VIEWS_SDCS)" $(OPENROAD) -exit -no_splash scripts/check_views.tcl
+	set -e; slower=; for corner in $(VIEWS_CORNERS); do \
+	    LIBERTY=$(VIEWS)/pimd_$$corner.lib VIEWS_NETLIST=$(VIEWS)/pimd.v MODEL_SDC=$(VIEWS)/model/pimd_model.sdc \
+	        CHECK_DIR=$(VIEWS)/check FIGURES=$(VIEWS)/check/pimd_$$corner.txt SLOWER_FIGURES=$$slower \
+	        $(STA) -no_splash -exit scripts/check_timing_view.tcl; \
+	    slower=$(VIEWS)/check/pimd_$$corner.txt; \
+	done
+
+clean-views:
+	rm -rf $(VIEWS)
