@@ -43,7 +43,8 @@
       "+test=energy_floor",
       "+test=busy_access",
       "+test=rerun",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -103,7 +103,8 @@ eased.
      - The amplitude saturates, residual writes saturate to 16 bits, and a
        source whose basis energy is below a programmed floor is reported but
        not subtracted.
-     - model/test_model.py, case tiny_basis, tb run energy_floor
+     - model/test_model.py, cases tiny_basis and saturating_subtract, tb run
+       energy_floor
      - passes (bench run B1)
    * - DR-9
      - One threshold served coarse and fine powers, whose scales differ by the

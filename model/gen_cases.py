@@ -255,6 +255,39 @@ def case_split_peak():
     return dict(samples=samples, runs=[run], text=text)
 
 
+def case_saturating_subtract():
+    # An amplitude of 1.4 - 1.4j puts both fine correlations near 1.4 times the window energy, so
+    # both quotients reach 2^15 and saturate. The interferer clips the receive, and where a
+    # clipped sample meets a correction of the other sign the residual write clamps.
+    tx = composite(seed=101)
+    rng = np.random.default_rng(103)
+    interferer = 16000 * (rng.normal(size=model.SAMPLES) + 1j * rng.normal(size=model.SAMPLES))
+    rx = receive(tx, [(150, 1.4 - 1.4j)], noise_rms=40, seed=102) + interferer
+    samples = samples_of(tx, rx)
+    settings = model.Settings(40000, 200000, 1 << 24, VELOCITY)
+    run = model.measure(model.capture(samples), settings)
+    assert lags_of(run) == [150] and run.sources[0].subtracted
+    source = run.sources[0]
+    best = run.rounds[0].best
+    assert source.energy >= settings.energy_floor
+    assert abs(best.acc_i) >= source.energy and abs(best.acc_q) >= source.energy
+    assert (source.amp_i, source.amp_q) == (32767, -32767)
+
+    basis = run.capture.full_basis[:model.DEPTH - source.lag]
+    t_i = source.amp_i * basis[:, 0] - source.amp_q * basis[:, 1]
+    t_q = source.amp_i * basis[:, 1] + source.amp_q * basis[:, 0]
+    before = run.capture.full_receive[source.lag:]
+    difference = before - np.stack([model.rhe(t_i, 11), model.rhe(t_q, 11)], axis=1)
+    high = int((difference > 32767).sum())
+    low = int((difference < -32768).sum())
+    assert high > 0 and low > 0
+    text = ("Saturating subtract: a source at 150 of amplitude 1.4 - 1.4j under an interferer "
+            "that clips the receive. Both quotients saturate "
+            f"(amplitude 32767, -32767) with window energy {source.energy} above the floor, and "
+            f"the subtraction clamps {high} residual values at 32767 and {low} at -32768.")
+    return dict(samples=samples, runs=[run], text=text, memories=["residual"])
+
+
 def case_rerun():
     workload = case_workload()
     first = workload["runs"][0]
@@ -276,6 +309,7 @@ CASES = {
     "late_and_early": case_late_and_early,
     "window_drift": case_window_drift,
     "split_peak": case_split_peak,
+    "saturating_subtract": case_saturating_subtract,
     "rerun": case_rerun,
 }
 
@@ -303,9 +337,12 @@ def write_case(directory, case):
                     [f"{address:08X} {value:08X}" for address, value in reads])
         write_lines(directory / f"coarse_list{suffix}.hex", hex_words(run.coarse_list))
 
-    if case.get("memories"):
+    # memories is True for all five, or a list of their names
+    wanted = case.get("memories")
+    if wanted:
         for name, words in case["runs"][0].memories().items():
-            write_lines(directory / f"{name}.hex", hex_words(words))
+            if wanted is True or name in wanted:
+                write_lines(directory / f"{name}.hex", hex_words(words))
 
 
 def summary(name, run):

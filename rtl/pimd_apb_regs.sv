@@ -380,6 +380,6 @@ module pimd_apb_regs #(
   assign core_write_data = core_write_data_q;
   assign core_memory_address = core_memory_address_q;
 
-  core_answers_once: assert property (@(posedge clk_core) core_response |-> core_state_q == CORE_BUSY);
+  core_answers_once: assert property (@(posedge clk_core) disable iff (!core_rst_n) core_response |-> core_state_q == CORE_BUSY);
 
 endmodule

@@ -365,7 +365,7 @@ module pimd_core #(
     end
   end
 
-  command_answer_in_time: assert property (@(posedge clk) command_done |-> request_stage_q[2]);
+  command_answer_in_time: assert property (@(posedge clk) disable iff (!rst_n) command_done |-> request_stage_q[2]);
 
   // Sequencer
   pimd_sequencer u_sequencer (

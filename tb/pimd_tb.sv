@@ -35,11 +35,26 @@ module pimd_tb;
   logic [3:0]  scan_in = '0;
   logic [3:0]  scan_out;
 
+  // Reset and test pins
+  // The runs set rst_core_n, presetn, test_mode and scan_en, and this process copies them to the
+  // pins. Verilator 5.046 does not re-evaluate continuous logic after a write that follows a
+  // timing control inside a class method, so in test mode, where a reset reaches its domain
+  // through the bypass mux alone, a release written there would arrive only at the next clock edge.
+  logic rst_core_pin = 1'b1;
+  logic presetn_pin = 1'b1;
+  logic test_mode_pin = 1'b0;
+  logic scan_en_pin = 1'b0;
+
+  always begin : pin_driver
+    wait ({rst_core_pin, presetn_pin, test_mode_pin, scan_en_pin} !== {rst_core_n, presetn, test_mode, scan_en});
+    {rst_core_pin, presetn_pin, test_mode_pin, scan_en_pin} = {rst_core_n, presetn, test_mode, scan_en};
+  end
+
   pimd dut (
     .clk_core    (clk_core),
     .pclk        (pclk),
-    .rst_core_n  (rst_core_n),
-    .presetn     (presetn),
+    .rst_core_n  (rst_core_pin),
+    .presetn     (presetn_pin),
     .cap_tx_i    (cap_tx_i),
     .cap_tx_q    (cap_tx_q),
     .cap_rx_i    (cap_rx_i),
@@ -55,8 +70,8 @@ module pimd_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .irq_done    (irq_done),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
+    .test_mode   (test_mode_pin),
+    .scan_en     (scan_en_pin),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -1122,6 +1137,14 @@ module pimd_tb;
       measure_case("tiny_basis");
       apply_resets();
       measure_case("split_peak");
+      apply_resets();
+
+      // Saturated amplitude above the floor, and a residual that clamps at the 16-bit limits
+      load_case("saturating_subtract");
+      run_measurement("case saturating_subtract");
+      load_memory(MEMORY_RESIDUAL);
+      check_memory_words(MEMORY_RESIDUAL, 0, DEPTH, "case saturating_subtract residual");
+      clear_irq("case saturating_subtract");
     endtask
 
     // Words of the inserted entry with the lag of word0, for failure messages
@@ -1601,6 +1624,63 @@ module pimd_tb;
       expect_state(STATE_IDLE, "ABORT in ARMED");
     endtask
 
+    // With test_mode high and scan_en low every reset reaches its domain straight from the pin,
+    // so the two refused pclk cycles after a core reset and the wait after presetn disappear.
+    static task test_test_mode();
+      logic [31:0] data;
+      logic error;
+
+      load_case("workload");
+      program_settings();
+      test_mode = 1'b1;
+      scan_en = 1'b0;
+      repeat (2) @(posedge pclk);
+      read_expect(ADDRESS_STATUS, 32'd0, "test mode");
+
+      // Core reset
+      @(posedge pclk);
+      #5;
+      rst_core_n = 1'b0;
+      write_refused(ADDRESS_CTRL, CTRL_START, "test mode, in core reset", 1'b1);
+      write_refused(ADDRESS_IRQ, 32'h1, "test mode, in core reset", 1'b1);
+      read_refused(ADDRESS_STATUS, "test mode, in core reset", 1'b1);
+      read_refused(ADDRESS_MEM_DATA, "test mode, in core reset", 1'b1);
+      read_refused(ADDRESS_CANDIDATE, "test mode, in core reset", 1'b1);
+      read_expect(ADDRESS_COARSE_THRESHOLD, settings_words[0], "test mode, in core reset");
+      repeat (10) @(posedge pclk);
+
+      // Release between two accesses. The second has its setup sampled on the first pclk edge
+      // after the release, which the core_reset run shows refused in functional mode.
+      read_refused(ADDRESS_STATUS, "test mode, last cycle of the core reset", 1'b1);
+      #3;
+      rst_core_n = 1'b1;
+      apb_read(ADDRESS_STATUS, data, error);
+      if (apb_outcome == APB_COMPLETED && error)
+        fail("test mode: STATUS read in the first pclk cycle after the core reset gave PSLVERR");
+      else if (apb_outcome == APB_COMPLETED && data !== 32'd0)
+        fail($sformatf("test mode: STATUS 0x%08x after the core reset, expected 0", data));
+      read_expect(ADDRESS_IRQ, 32'h0, "test mode, after the core reset");
+      start_measurement("test mode");
+      command(CTRL_ABORT, 1'b0, "test mode");
+      irq_rise_allowed = 1'b0;
+      expect_state(STATE_IDLE, "test mode, after ABORT");
+
+      // presetn, with a local read on the first pclk edge after the release
+      write_expect(ADDRESS_ENERGY_FLOOR, 32'h0000_5A5A, "test mode");
+      @(posedge pclk);
+      #5;
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #4;
+      presetn = 1'b1;
+      apb_read(ADDRESS_ENERGY_FLOOR, data, error, 1'b1);
+      if (apb_outcome != APB_COMPLETED || error || apb_waits != 0 || data !== 32'd1)
+        fail($sformatf("test mode: ENERGY_FLOOR read on the first pclk edge after presetn gave 0x%08x, PSLVERR %0d, %0d wait states",
+                       data, error, apb_waits));
+      read_expect(ADDRESS_STATUS, 32'h0000_0000, "test mode, after presetn");
+      read_lanes();
+    endtask
+
     // Watchdog in clk_core cycles, about twice the length of each run with two lanes
     static function int watchdog_cycles(string name);
       case (name)
@@ -1610,9 +1690,10 @@ module pimd_tb;
         "abort":        return 360000;
         "sorting":      return 460000;
         "fine_order":   return 620000;
-        "energy_floor": return 260000;
+        "energy_floor": return 440000;
         "busy_access":  return 400000;
         "rerun":        return 450000;
+        "test_mode":    return 1000;
         default:        return 420000;
       endcase
     endfunction
@@ -1819,6 +1900,7 @@ module pimd_tb;
       "busy_access":  Bench::test_busy_access();
       "rerun":        Bench::test_rerun();
       "registers":    Bench::test_registers();
+      "test_mode":    Bench::test_test_mode();
       default:        Bench::fail($sformatf("unknown run '%s'", test_name));
     endcase
     repeat (4) @(posedge pclk);
