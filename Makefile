@@ -63,7 +63,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PIMD_NETLIST=$(CURDIR)/$(NETLIST)
 
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl \
-                     flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
+                     flow/gap_rows.tcl flow/tracks.tcl flow/fastroute.tcl \
+                     flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/fastroute.tcl

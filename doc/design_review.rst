@@ -4,9 +4,9 @@ Pterosaur-PIMD design review
 
 The plan was reviewed before design work by readers who had no part in it, and
 again once its details were settled. Each row below is a fault shown with a
-concrete case (DR rows from the first review, R2 rows from the second), with the
-fix that went into the specification and what covers it. No requirement was
-eased.
+concrete case (DR rows from the first review, R2 rows from the second, F rows
+from the layout flow), with the fix that went into the specification and what
+covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +210,18 @@ eased.
        and the low-energy status bit is set.
      - case split_peak, tb run energy_floor
      - passes (bench run B1)
+   * - F-1
+     - Found at global route. On the first routed layout (run R1) global
+       routing ended 1,186 tracks over the derated capacity on 394 gcell edges
+       before repair and 966 on 320 after, 90 to 97% of it in the 50 um gap
+       between the middle-row macros. The 410 um lower channel could not hold
+       its units, so the candidate file and most of the peak unit sat north of
+       the middle row, a strip of rows in the gap drew a power strap with via
+       stacks into it, and the router filled any gap up to 90 um to capacity.
+     - medium
+     - The upper channel is fixed at 180 um and the lower channel takes the
+       rest (557 um). No rows are left in the macro gaps. The gap is 110 um in
+       every row, sized for the roughly 250 tracks that cross there.
+     - run record Congestion at the middle row (runs G1 to G8, R2, R3), and
+       the floorplan check
+     - passes (run R3, no overflow, 0 router DRC markers)

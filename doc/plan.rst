@@ -980,7 +980,9 @@ Macro rows
 The macros' pins lie on one long edge in Metal2 (the south edge in R0), so every
 macro stands horizontal in R0 or MX. They form three rows, and the macros of each
 row are aligned in x. All coordinates below are lower-left corners in die
-coordinates, at the starting outline.
+coordinates, at the outline measured on the two-lane netlist (a core of
+2,083.20 x 1,391.04 um in a die of 2,123.52 x 1,436.40 um, with margins of
+20.16 um in x and 22.68 um in y on the site grid).
 
 .. list-table::
    :header-rows: 1
@@ -992,23 +994,25 @@ coordinates, at the starting outline.
      - pins face
      - used by
    * - north, on the core edge
-     - full-rate receive (190, 1128.66), coarse list (1024.48, 1201.22)
+     - full-rate receive (190.16, 1222.38), coarse list (1084.64, 1294.94)
      - R0
      - south, into the upper channel
      - restore copy, peak unit, APB
    * - middle
-     - decimated basis (190, 661.34), decimated receive (1024.48, 661.34)
+     - decimated basis (190.16, 811.04), decimated receive (1084.64, 811.04)
      - R0
      - south, into the lower channel
      - coarse pass
    * - south, on the core edge
-     - full-rate basis (190, 20), residual (1024.48, 20)
+     - full-rate basis (190.16, 22.68), residual (1084.64, 22.68)
      - MX
      - north, into the lower channel
      - fine pass, subtraction
 
-The two macros of the middle and south rows leave a 50 um gap between them
-(x 974.48 to 1024.48) for vertical routing and the south pins.
+The two macros of every row leave a 110 um gap between them (x 974.64 to
+1084.64) for vertical routing and the south pins. The middle row stands 220 um
+below the north row (the upper channel and two halos), and the lower channel
+takes the rest of the height. Both sizes are derived below.
 
 Channels and regions
 --------------------
@@ -1017,20 +1021,63 @@ The macros block Metal1 to Metal4, so logic lives in the channels between rows:
 
 * The west column (x 20 to 190, about 150 um usable after the halo) is free of
   macros over the full height and holds the capture front beside its pins.
-* The lower channel (y 231.34 to 641.34, 410 um usable) holds the lane array,
+* The lower channel (y 234.02 to 791.04, 557 um usable) holds the lane array,
   peak unit, candidate file, feeder and subtraction unit, between the coarse
   pair above and the fine pair below. Both rows' pins face into it.
-* The upper channel (y 872.68 to 1108.66, 236 um usable) and the north-east
-  corner (east of x 1461, above the middle row) hold the sequencer, the APB
-  register file and the crossings, beside the north row's pins and the APB pins.
-* The east strip (x 1829 to 1990, 161 um) runs the full height beside the middle
+* The upper channel (y 1022.38 to 1202.38, 180 um usable) and the north-east
+  corner (east of x 1521, above the middle row) hold the sequencer, the APB
+  register file, the result registers and the crossings, beside the north row's
+  pins and the APB pins.
+* The east strip (x 1889 to 2103, 214 um) runs the full height beside the middle
   and south rows. It carries pclk and irq_done and takes cells that do not fit
-  in the channels.
+  in the channels, much of the lane array and part of the peak unit.
 
 Every macro has a halo of at least 20 um. Soft placement blockages keep logic
-out of the mouths of the macro gaps, so that the routes through the gaps are not
-crowded. The standard cells take about a third of the area left outside the
-halos, and the lower channel, at about 46%, is the densest region.
+out of the macro gaps and their mouths, so that the routes through the gaps are
+not crowded. The placer spreads cells over about half the rows of each channel.
+At global route the standard cells (0.80 mm²) fill 42% of all rows, 52% in the
+lower and upper channels, 30% in the east strip and 11% in the west column.
+
+Crossing the middle row
+-----------------------
+
+The middle row is the wall that most wires must cross, because the units of the
+lower channel talk to the north row's memories, the APB register file and the
+result registers in the upper channel. About 630 global-route tracks cross it.
+Over the macros only TopMetal1 runs north to south, and it takes about 100
+tracks over each macro. The rest goes through the west column, the gap and the
+east strip, and the gap, in the middle of the die, is the shortest way for most
+of them.
+
+The gap is sized from the global router's own counts. A 7.2 um column of
+gcells in the gap has 5 tracks on Metal2 (0.48 um pitch, 65% held back for pin
+access), 12 on Metal4 (15% held back) and up to 2 on TopMetal1, so Metal2 and
+Metal4 give about 2.4 tracks a micron. At 50, 70 and 90 um the router filled
+the gap to exactly that capacity (113, 170 and 218 tracks across it) and
+overflowed by a track here and there at its ends. At 110 and 130 um it stopped
+filling at 253 and 244 tracks, so about 250 tracks want to cross there. That
+needs about 105 um of full gcell columns, and with the part columns at the two
+macro edges the gap is 110 um. The south and north rows keep the same columns,
+so the south gap lines up with it for the clock entry.
+
+No placement rows are left in the gaps. A strip of rows between the halos of
+two macros gets its own power strap, with via stacks from Metal1 to TopMetal1 at
+every rail, and in the first layouts that strap took a third of the tracks in
+the two gcell columns it crossed. The flow removes these rows after
+they are cut around the macros.
+
+The upper channel is sized for the logic that belongs north of the middle row:
+the APB register file, the result registers, the sequencer and the north
+macros' wrappers, about 0.16 mm² of cells. At half of the rows that needs about
+0.31 mm², which the channel gives at 180 um over its length of about 1,720 um.
+The lower channel takes the rest of the core's height. In the first layouts it
+was fixed at 410 um. The candidate file, most of the peak unit and part of the
+subtraction unit were then placed north of the middle row, and their wires
+crossed back through the gap.
+
+The global-route adjustments by layer are kept. Holding back less of Metal2
+(60%) or nothing of TopMetal1 was tried on the same placements, and in both
+cases the router drew more wires into the gap and overflowed more.
 
 Pins
 ----
@@ -1161,3 +1208,12 @@ testbench tb/pimd_tb.sv drives the ports as Pterosaur-PIMD interface gives them,
 and compares every register and memory word it reads with the model's values.
 Its workload run measures the throughput and gives the switching activity for
 power.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4194d73. From then on every change to rtl/ carries
+its reason (a sign-off report, a review case or a failing test) in its commit
+message and in a run record in runs/. The outline is fixed at the same point,
+from the utilization measured on the frozen netlist (see runs/).

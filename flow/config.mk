@@ -42,6 +42,7 @@ export CORE_MARGIN = 20
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/gap_rows.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Synthesis leaves buffer trees for the layout to rebuild.

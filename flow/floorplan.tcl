@@ -34,14 +34,24 @@ set residual [macro_named $macros *residual*]
 # south) or MX (pins north). The west column stays free for the capture front.
 set halo [expr {20 * $dbu}]
 set west_column [expr {170 * $dbu}]
-set column_gap [expr {50 * $dbu}]
-set lower_channel [expr {410 * $dbu}]
 set wide [[$full_basis getMaster] getWidth]
 set tall [[$full_basis getMaster] getHeight]
+
+# The gap carries about 250 vertical tracks between the channels. The global
+# router filled narrower gaps to their derated capacity and overflowed at their
+# ends.
+set column_gap [expr {110 * $dbu}]
 set left_x [expr {[$core xMin] + $west_column}]
 set right_x [expr {$left_x + $wide + $column_gap}]
-set south_y [expr {[$core yMin]}]
-set middle_y [expr {$south_y + $tall + $halo + $lower_channel + $halo}]
+
+# The upper channel is sized for what belongs north of the middle row (the APB
+# register file, the result registers, the sequencer and the north macros'
+# wrappers), and the lower channel gets the rest of the height. At a fixed
+# 410 um the lower channel's units spilled north and crossed back through the
+# gap.
+set upper_channel [expr {180 * $dbu}]
+set south_y [$core yMin]
+set middle_y [expr {[$core yMax] - $tall - $halo - $upper_channel - $halo - $tall}]
 
 set rows [list \
     north $full_receive $coarse_list R0 \
@@ -67,9 +77,9 @@ set east_edge [expr {[[$residual getBBox] xMax] + $halo}]
 if {$east_edge > [$core xMax]} {
     error "macro rows end at [expr {$east_edge / $dbu}] um, beyond the core"
 }
-set upper_channel [expr {[[$full_receive getBBox] yMin] - [[$decimated_basis getBBox] yMax] - 2 * $halo}]
-if {$upper_channel < 100 * $dbu} {
-    error "upper channel is only [expr {$upper_channel / $dbu}] um high"
+set lower_channel [expr {$middle_y - $south_y - $tall - 2 * $halo}]
+if {$lower_channel < 500 * $dbu} {
+    error "lower channel is only [expr {$lower_channel / $dbu}] um high"
 }
 puts [format "Channels: lower %.1f um, upper %.1f um, east column %.1f um" \
     [expr {$lower_channel / double($dbu)}] [expr {$upper_channel / double($dbu)}] \

@@ -83,7 +83,9 @@ foreach inst $flops {
 }
 set units [lsort -integer -index 2 $units]
 set units [lsort -integer -index 1 $units]
-set units [lsort -index 0 $units]
+# pclk flops come first, so that every chain ends in clk_core, whose clock the
+# scan_out budgets use; a chain ending on a pclk flop is a crossing into them.
+set units [lsort -index 0 -decreasing $units]
 
 # Cut into balanced chains
 # A unit goes to the chain in whose share of all flops it starts, so chains

@@ -12,6 +12,16 @@ P1    a4a8a58    detailed placement    +0.618  0       --     --       --    861
 P2    a4a8a58    detailed placement    +0.679  0       --     --       --    815,807   trial_placement.rst (LANES=3)
 P3    a4a8a58    detailed placement    +0.680  0       --     --       --    760,049   trial_placement.rst (LANES=2)
 R1    053d052    GDS                   +0.921  0       +0.071 966      0     799,711   first_route.rst
+G1    053d052    global route          +1.067  0       +0.100 388      --    796,562   congestion.rst
+G2    053d052    global route          +1.209  0       +0.099 9        --    796,805   congestion.rst
+G3    053d052    global route          +1.109  0       +0.101 2        --    797,235   congestion.rst
+G4    053d052    global route          +1.091  0       +0.100 3        --    798,971   congestion.rst
+G5    053d052    global route          +0.943  0       +0.100 4        --    796,658   congestion.rst
+G6    053d052    global route          +1.163  0       +0.100 7        --    801,094   congestion.rst
+G7    053d052    global route          +0.838  0       +0.100 8        --    801,647   congestion.rst
+G8    053d052    global route          +1.119  0       +0.099 0        --    796,210   congestion.rst
+R2    053d052    GDS                   +1.257  0       +0.069 217      0     803,881   congestion.rst
+R3    053d052    GDS                   +1.265  0       +0.082 0        0     797,013   congestion.rst
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
 
 Function runs

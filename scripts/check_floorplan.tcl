@@ -90,6 +90,7 @@ if {[llength $macros] != 6} {
     lappend misses "[llength $macros] macros placed, not six"
 }
 set columns {}
+set pairs {}
 foreach {row patterns orient} $rows {
     set pair {}
     foreach pattern $patterns {
@@ -117,11 +118,12 @@ foreach {row patterns orient} $rows {
         continue
     }
     lassign $pair left right
+    dict set pairs $row $pair
     dict lappend columns left [[$left getBBox] xMin]
     dict lappend columns right [[$right getBBox] xMin]
     set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-    if {abs($gap - 50.0) > 0.5} {
-        lappend misses [format "$row row: gap %.2f um, not 50 um" $gap]
+    if {abs($gap - 110.0) > 0.5} {
+        lappend misses [format "$row row: gap %.2f um, not 110 um" $gap]
     }
     if {$row eq "middle"} {
         if {[[$left getBBox] yMin] != [[$right getBBox] yMin]} {
@@ -136,6 +138,47 @@ dict for {column edges} $columns {
     if {[llength [lsort -unique $edges]] != 1} {
         lappend misses "macros of the $column column are not aligned in x"
     }
+}
+
+# Channels
+# Each channel lies between the halos of the rows above and below it.
+proc row_bottom {pair} {
+    return [tcl::mathfunc::min {*}[lmap inst $pair {[$inst getBBox] yMin}]]
+}
+proc row_top {pair} {
+    return [tcl::mathfunc::max {*}[lmap inst $pair {[$inst getBBox] yMax}]]
+}
+if {[llength [dict keys $pairs]] == 3} {
+    set upper [expr {[um [expr {[row_bottom [dict get $pairs north]]
+                                - [row_top [dict get $pairs middle]]}]] - 40.0}]
+    set lower [expr {[um [expr {[row_bottom [dict get $pairs middle]]
+                                - [row_top [dict get $pairs south]]}]] - 40.0}]
+    lappend results [format "channels: lower %.2f um, upper %.2f um" $lower $upper]
+    if {abs($upper - 180.0) > 0.5} {
+        lappend misses [format "upper channel %.2f um, not 180 um" $upper]
+    }
+    if {$lower < 500.0} {
+        lappend misses [format "lower channel %.2f um, under 500 um" $lower]
+    }
+}
+
+# Rows in the gaps
+# A strip of rows between the two macros of a row draws its own power strap
+# and via stacks into the gap.
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict for {name pair} $pairs {
+        lassign [lmap inst $pair {$inst getBBox}] left right
+        if {[$box xMin] >= [$left xMax] && [$box xMax] <= [$right xMin]
+                && [$box yMin] < min([$left yMax], [$right yMax])
+                && [$box yMax] > max([$left yMin], [$right yMin])} {
+            incr gap_rows
+        }
+    }
+}
+if {$gap_rows} {
+    lappend misses "$gap_rows placement rows lie inside a macro gap"
 }
 
 # Keep-outs

@@ -3,14 +3,14 @@ include = "signoff/pimd.limits.toml"
 design = "design.json"
 patience = 3
 
-# the layout stage that the layout checks read, without its extension
+# the layout flow's build folder
 [vars]
-layout = "build/flow/results/ihp-sg13g2/pimd/base/6_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/pimd.v"
-def = "$layout.def"
-gds = "$layout.gds"
+synth = "$flow/synth/pimd.v"
+def = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/pimd/base/6_final.gds"
 
 # The flow platform's copy of this view limits A_DOUT to 6.4e-14 pF, which no
 # wire meets; the kit's own views are otherwise the same and are used throughout.
@@ -108,9 +108,14 @@ reason = "the core's answer, held in clk_core while the acknowledge is up and sa
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from clk_core flops to pclk flops"
+reason = "lockup latch where a scan chain passes from pclk flops to clk_core flops"
 
 [[allow]]
 what = "unread_input"
 names = ["cap_tx_i[0]", "cap_tx_i[1]", "cap_tx_i[2]", "cap_tx_i[3]", "cap_tx_q[0]", "cap_tx_q[1]", "cap_tx_q[2]", "cap_tx_q[3]"]
 reason = "the basis is formed from the top 12 bits of the transmit sample, so its four low bits are not read"
+
+# register pairing of the RTL check
+[[retimed]]
+registers = ["u_core.u_feeder.*", "u_core.u_lane_array.*", "u_core.u_sequencer.*"]
+reason = "synthesis names a register that drives a module output after its instance, where the RTL reader names it after the parent's net, so these modules' registers find no partner by name; the equivalence run (make check-equivalence) proves the final netlist equal to the RTL"
