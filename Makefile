@@ -150,10 +150,11 @@ flow-ci: place report-place check-floorplan
 early: $(RESULTS)/3_place.def
 	signoff run signoff/pimd.toml --early $< --out $(FLOW_BUILD)/early
 
+# The README's picture: make image, then copy it to doc/images/pimd_layout.png
 image: $(FLOW_BUILD)/pimd.png
 
-$(FLOW_BUILD)/pimd.png: $(RESULTS)/3_place.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LEF_FILES="$(LEFS)" IMAGE=$@ \
+$(FLOW_BUILD)/pimd.png: $(RESULTS)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LEF_FILES="$(LEFS)" IMAGE=$@ IMAGE_RESOLUTION=3.5 \
 	    $(OPENROAD) -exit -no_splash flow/image.tcl
 
 OPENROAD ?= openroad
@@ -170,3 +171,15 @@ clean: clean-flow clean-views
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------------------
+# Whole sign-off from a clean checkout
+# ---------------------------------------------------------------------------
+
+# The project's own checks run on the routed layout first, then the sign-off
+# command on every check; both must pass.
+.PHONY: signoff
+signoff: layout views
+	$(MAKE) checks CHECKS_PLACED_DB=$(RESULTS)/6_final.odb CHECKS_DIR=build/checks/final
+	$(MAKE) check-views
+	signoff run signoff/pimd.toml --out build/signoff/pimd

@@ -35,6 +35,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# Core fixed at RTL freeze
+# The outline was sized at 52% of the frozen netlist (run R3) and no longer
+# follows the netlist, so the utilization it now gives is only reported.
+if {[info exists ::env(PIMD_CORE_SIZE)]} {
+    lassign $::env(PIMD_CORE_SIZE) core_width core_height
+}
+set measured [expr {100.0 * $area / ($core_width * $core_height)}]
+
 # Margins on the site grid, at least CORE_MARGIN
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
@@ -46,5 +54,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Outline: cells and macros %.0f um2 with scan, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $area $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells and macros %.0f um2 with scan, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $area $core_width $core_height $die_width $die_height $measured]
