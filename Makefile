@@ -15,7 +15,11 @@ UNIT_BENCHES := wrappers candidate_file apb_regs lane_array capture peak_unit su
 CASES := $(notdir $(wildcard tests/cases/*))
 CI_BUILD := build/ci
 
-.PHONY: model-test cases-check unit-test core-test bench-signoff
+.PHONY: ci model-test cases-check unit-test core-test bench-signoff
+
+# The test command: every step below and the flow's checks, with a summary line
+ci:
+	scripts/ci.sh
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model

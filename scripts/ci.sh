@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Every CI step runs; the last line counts passed and failed steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+step model          make model-test
+step cases          make cases-check
+step unit-benches   make unit-test
+step engine-bench   make core-test
+step signoff-bench  make bench-signoff
+step flow           make flow-ci
+step own-checks     make checks
+step signoff-early  make early
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
