@@ -47,7 +47,7 @@ core-test:
 	done
 
 bench-signoff:
-	signoff run signoff/pimd.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff
+	signoff run signoff/pimd.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff
 
 # ---------------------------------------------------------------------------
 # Layout flow: synthesis, floorplan, placement, clock tree, routing and GDS
