@@ -94,7 +94,8 @@ covers it. No requirement was eased.
        register to the snapshot.
      - tb run busy_access (entries read during the coarse pass, both words
        checked to come from one entry), per-port timing report in runs/
-     - bench passes (run B1); routed port report still to come
+     - bench passes (run B1); every candidate-file port meets timing on the
+       routed layout (run R3, worst R3 port +3.658 ns)
    * - DR-8
      - A near-silent basis window (energy 17) under a full-scale receive gave a
        quotient of 2,047, and subtracting 16 x 2,047 from a residual sample of
@@ -125,7 +126,8 @@ covers it. No requirement was eased.
        interface registers, which also gives the read path 0.8 ns.
      - placed and routed timing runs in runs/, hold at the slow and fast
        corners
-     - open until the first routed run
+     - met on the routed layout: advance 0.685 to 0.957 ns (run R3), hold
+       met at every corner in the whole sign-off (run S2)
    * - DR-11
      - LANES was to be set from the synthesized count, but the 33,000 are
        placed cells. Ties on SRAM pins, reset-less flops, port buffers and the
