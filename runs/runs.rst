@@ -33,5 +33,6 @@ run   commit     what ran                                     result
 B1    fdf5f05    sign-off lock, design and bench (ten runs)   pass, 20 s; coarse_cycles 49,182, lanes 2
 S1    053d052    whole sign-off on layout R1                  27 pass, 3 fail; signoff_runs.rst
 S2    4194d73    whole sign-off on layout R3                  SIGNOFF PASS, 29 pass; signoff_runs.rst
+S3    66371ad    make signoff in a fresh clone                SIGNOFF PASS, 30 pass; signoff_runs.rst
 E2-E5 053d052    engine bench, case all_hits, LANES 2 to 5    pass; lane_counts.rst
 ===== ========== ============================================ ==========================================

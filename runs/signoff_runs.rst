@@ -101,3 +101,15 @@ run without cell delays, so glitch power is left out. Five mutants survive,
 and tb/survivors.rst explains why no port can show them. The RTL check rests
 on random cycles for 303 compare points in the capture front's split
 multipliers, which the equivalence run proves.
+
+Run S3: make signoff from a fresh clone
+---------------------------------------
+
+``make signoff`` in a fresh clone of commit 66371ad: synthesis to GDS, the
+hand-off views and their read-back, the project's own checks on the routed
+layout (four-state reset on the RTL, the synthesized and the routed netlist,
+scan shift through the four chains, the candidate file's ports, equivalence of
+the routed netlist with the RTL), then the whole sign-off. The rebuilt DEF is
+byte-identical to run R3's, every own check passes, and sign-off ends with
+``SIGNOFF PASS pimd: 30 passed``, now including the record check against
+runs/signoff.csv (18 of 18 figures within their bounds).
