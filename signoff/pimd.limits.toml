@@ -68,3 +68,8 @@ output_ns = [0.0, 3.7]
 figure = "coarse_lane_cycles"
 value = "bench_coarse_cycles * bench_lanes"
 max = 100270
+
+# outline, fixed at RTL freeze: 52% starting utilization, a 1.5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 3050300
