@@ -37,10 +37,10 @@ export ADDITIONAL_GDS = $(KIT_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 # outline.tcl turns these three into an explicit die and core, counting each
 # flop at the size of its scan twin.
 export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
+export PIMD_DIE_RATIO = 1.5
 export CORE_MARGIN = 20
-# Core in um, fixed at RTL freeze from 52% of the frozen netlist's area
-export PIMD_CORE_SIZE = 2083.20 1391.04
+# Die in um, fixed at RTL freeze from 52% of the frozen netlist's area
+export PIMD_DIE_SIZE = 2137.44 1425.06
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
