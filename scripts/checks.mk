@@ -51,3 +51,11 @@ CANDIDATE_SPEF ?=
 check-candidate-ports: $(CANDIDATE_DB) scripts/candidate_ports.tcl
 	STAGE_DB=$< SPEF=$(CANDIDATE_SPEF) REPORT=$(CHECKS_DIR)/candidate_ports/$(basename $(notdir $<)).rpt \
 	    $(LAYOUT) scripts/candidate_ports.tcl
+
+# Deliberate faults
+# A script of tests/faults edits the placed database where it stands, so this
+# is run only in a throwaway copy of the project, as sign-off's fault runs do.
+.PHONY: fault-db
+fault-db:
+	$(if $(FAULT_SCRIPT),,$(error FAULT_SCRIPT names the fault script))
+	STAGE_DB=$(CHECKS_PLACED_DB) $(LAYOUT) $(FAULT_SCRIPT)
