@@ -119,3 +119,31 @@ reason = "the basis is formed from the top 12 bits of the transmit sample, so it
 [[retimed]]
 registers = ["u_core.u_feeder.*", "u_core.u_lane_array.*", "u_core.u_sequencer.*"]
 reason = "synthesis names a register that drives a module output after its instance, where the RTL reader names it after the parent's net, so these modules' registers find no partner by name; the equivalence run (make check-equivalence) proves the final netlist equal to the RTL"
+
+# faults of the own checks
+[[fault]]
+name = "scan_enable_tied_low"
+build = "make fault-db FAULT_SCRIPT=tests/faults/scan_enable_tied_low.tcl"
+command = "make -o build/flow/results/ihp-sg13g2/pimd/base/3_place.odb -W scripts/write_netlist.tcl check-scan-shift"
+says = "bits unknown or wrong"
+needs = ["build/flow/results/ihp-sg13g2/pimd/base/3_place.odb"]
+
+[[fault]]
+name = "irq_done_no_reset"
+patch = "tests/faults/irq_done_no_reset.patch"
+command = "make check-four-state"
+says = "irq_done x"
+
+[[fault]]
+name = "slow_read_port"
+build = "make fault-db FAULT_SCRIPT=tests/faults/slow_read_port.tcl"
+command = "make -o build/flow/results/ihp-sg13g2/pimd/base/3_place.odb check-candidate-ports"
+says = "MISS R0: slack -"
+needs = ["build/flow/results/ihp-sg13g2/pimd/base/3_place.odb"]
+
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/turn_macro.py build/flow/results/ihp-sg13g2/pimd/base/3_place.def"
+command = "make -o build/flow/results/ihp-sg13g2/pimd/base/3_place.def check-floorplan"
+says = "u_core.u_full_receive.u_macro is turned R90"
+needs = ["build/flow/results/ihp-sg13g2/pimd/base/3_place.def"]
