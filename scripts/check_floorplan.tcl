@@ -71,6 +71,22 @@ foreach {side inner outer} [list \
     }
 }
 
+# Die outline
+# The ratio is held to 0.0005, not to an exact 1.5, because the placement grid
+# of 0.48 um by 3.78 um seldom allows an exact one.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+lappend results [format "die %.2f x %.2f um (%.4f:1), %.0f um2" $die_width $die_height $die_aspect $die_area]
+if {abs($die_aspect - 1.5) > 0.0005} {
+    lappend misses [format "die width over height %.4f, not 1.5 within 0.0005 (long edges north and south)" \
+        $die_aspect]
+}
+if {$die_area > 3050300.0} {
+    lappend misses [format "die area %.0f um2 exceeds 3050300 um2" $die_area]
+}
+
 # Macros: rows, orientation and columns
 proc macro_named {macros pattern} {
     set found {}
