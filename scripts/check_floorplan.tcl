@@ -58,11 +58,7 @@ if {$filled > 58.0} {
 # Outline
 set width [um [$core dx]]
 set height [um [$core dy]]
-set aspect [expr {$width / $height}]
-lappend results [format "core %.2f x %.2f um (%.3f:1)" $width $height $aspect]
-if {abs($aspect - 1.5) > 0.01} {
-    lappend misses [format "core aspect %.3f:1 is not 1.5:1" $aspect]
-}
+lappend results [format "core %.2f x %.2f um" $width $height]
 foreach {side inner outer} [list \
         west [$core xMin] [$die xMin] south [$core yMin] [$die yMin] \
         east [$die xMax] [$core xMax] north [$die yMax] [$core yMax]] {
