@@ -16,7 +16,7 @@ EQUIVALENCE_NETLIST := $(CHECKS_PLACED_NETLIST)
 include tools/equivalence.mk
 
 .PHONY: checks checks-rtl checks-layout check-four-state check-four-state-synth \
-        check-four-state-placed check-scan-shift check-candidate-ports
+        check-four-state-placed check-scan-shift check-candidate-ports check-whitebox
 
 checks: checks-rtl checks-layout
 
@@ -39,6 +39,10 @@ check-four-state-synth: $(CHECKS_SYNTH_NETLIST) tests/four_state/four_state_tb.s
 
 check-four-state-placed: $(CHECKS_PLACED_NETLIST) tests/four_state/four_state_tb.sv
 	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(CHECKS_DIR)/four_state/placed $<
+
+# White-box checks bound into the top-level testbench, on every bench run
+check-whitebox: $(CHECKS_RTL) tests/whitebox/pimd_whitebox.sv tests/whitebox/pimd_whitebox.f
+	SIMULATE="$(SIMULATE)" scripts/whitebox.sh $(CHECKS_DIR)/whitebox
 
 # Scan shift through every chain
 check-scan-shift: $(CHECKS_PLACED_NETLIST) tests/scan_shift/scan_shift_tb.sv
