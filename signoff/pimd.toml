@@ -119,3 +119,19 @@ reason = "the basis is formed from the top 12 bits of the transmit sample, so it
 [[retimed]]
 registers = ["u_core.u_feeder.*", "u_core.u_lane_array.*", "u_core.u_sequencer.*"]
 reason = "synthesis names a register that drives a module output after its instance, where the RTL reader names it after the parent's net, so these modules' registers find no partner by name; the equivalence run (make check-equivalence) proves the final netlist equal to the RTL"
+
+# surviving mutants of the sign-off draw, caught by the white-box checks in the bench
+[[fault]]
+patch = "tests/faults/mutant_97.patch"
+command = "make check-whitebox"
+says = "core: answer_cycles_q changed with no core_request"
+
+[[fault]]
+patch = "tests/faults/mutant_101.patch"
+command = "make check-whitebox"
+says = "subtraction unit: update_valid not low in the core reset"
+
+[[fault]]
+patch = "tests/faults/mutant_107.patch"
+command = "make check-whitebox"
+says = "crossing: core_address_q changed with no synchronized request"
