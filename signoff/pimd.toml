@@ -147,3 +147,19 @@ build = "python3 tests/faults/turn_macro.py build/flow/results/ihp-sg13g2/pimd/b
 command = "make -o build/flow/results/ihp-sg13g2/pimd/base/3_place.def check-floorplan"
 says = "u_core.u_full_receive.u_macro is turned R90"
 needs = ["build/flow/results/ihp-sg13g2/pimd/base/3_place.def"]
+
+# surviving mutants of the sign-off draw, caught by the white-box checks in the bench
+[[fault]]
+patch = "tests/faults/mutant_97.patch"
+command = "make check-whitebox"
+says = "core: answer_cycles_q changed with no core_request"
+
+[[fault]]
+patch = "tests/faults/mutant_101.patch"
+command = "make check-whitebox"
+says = "subtraction unit: update_valid not low in the core reset"
+
+[[fault]]
+patch = "tests/faults/mutant_107.patch"
+command = "make check-whitebox"
+says = "crossing: core_address_q changed with no synchronized request"
