@@ -157,11 +157,13 @@ early: $(RESULTS)/3_place.def
 # The README's picture: make image, then copy it to doc/images/pimd_layout.png
 image: $(FLOW_BUILD)/pimd.png
 
-$(FLOW_BUILD)/pimd.png: $(RESULTS)/6_final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LEF_FILES="$(LEFS)" IMAGE=$@ IMAGE_RESOLUTION=3.5 \
-	    $(OPENROAD) -exit -no_splash flow/image.tcl
+# The script draws its text with Qt, which needs klayout -z rather than -zz.
+$(FLOW_BUILD)/pimd.png: $(RESULTS)/6_final.def flow/image.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LEF_FILES="$(LEFS)" IMAGE=$@ \
+	    $(KLAYOUT) -z -nc -rx -r flow/image.py
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 LEFS = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # ---------------------------------------------------------------------------
