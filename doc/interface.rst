@@ -675,12 +675,18 @@ Hand-off views
    * - LEF
      - abstract with pins, supply straps and obstructions
    * - Liberty
-     - timing models at the slow and fast corners
+     - timing models at the slow and fast corners, each from its own extraction
    * - netlist
      - scan-inserted Verilog netlist
    * - SPEF
-     - extracted parasitics
+     - parasitics at the slow corner (maximum RC) and at the fast corner (minimum RC)
    * - SDC
      - one set of constraints for each mode (func and shift)
    * - per-port report
      - worst slack of each of the candidate file's six ports at the slow corner
+
+A parent times each Liberty model with propagated clocks and with the block's
+derates of 5% early and late on cell delays. The model's clock-to-output arcs
+are written without the derate, while its setup and hold arcs at the inputs
+already contain it, so a parent without the derates reads the outputs 5% early.
+Where the block is timed flat, each corner takes the SPEF of its own name.
