@@ -19,7 +19,8 @@ VIEWS_LOG = $(VIEWS)/logs/$(notdir $@).log
 
 STA ?= sta
 
-.PHONY: views views-candidate-ports check-views clean-views
+.PHONY: views views-candidate-ports check-views check-built-views check-views-read-back \
+        check-views-timing clean-views
 
 views: $(VIEWS_FILES) views-candidate-ports
 
@@ -84,17 +85,32 @@ views-candidate-ports: $(VIEWS)/pimd_slow.spef
 	    CANDIDATE_DB=$(VIEWS_DB) CANDIDATE_SPEF=$(VIEWS)/pimd_slow.spef
 
 # Read-back of every view
-# The abstract, netlist and constraints are read by OpenROAD, and each Liberty
-# view by OpenSTA in a session of its own, the slow one first.
+# The abstract, netlist and constraints are read by OpenROAD. Each Liberty view
+# is then timed by OpenSTA in a session of its own, the slow one first, against
+# the routed netlist at the same corner on the same extraction.
 VIEWS_SDCS := func $(VIEWS)/pimd_func.sdc shift $(VIEWS)/pimd_shift.sdc model $(VIEWS)/model/pimd_model.sdc
 
-check-views: $(VIEWS_FILES) $(VIEWS)/model/pimd_model.sdc scripts/check_views.tcl scripts/check_timing_view.tcl
+check-views: $(VIEWS_FILES) $(VIEWS)/model/pimd_model.sdc scripts/check_views.tcl scripts/check_timing_view.tcl \
+             scripts/time_routed_ports.tcl scripts/port_timing.tcl
+	$(MAKE) --no-print-directory check-built-views
+
+# The same checks on the views as they stand, with nothing rebuilt
+check-built-views: check-views-read-back check-views-timing
+
+check-views-read-back:
 	KIT_LEFS="$(LEFS)" VIEWS_DEF=$(VIEWS_DEF) ABSTRACT_LEF=$(VIEWS)/pimd.lef VIEWS_NETLIST=$(VIEWS)/pimd.v \
 	    VIEWS_SDCS="$(VIEWS_SDCS)" $(OPENROAD) -exit -no_splash scripts/check_views.tcl
+
+check-views-timing:
+	mkdir -p $(VIEWS)/logs $(VIEWS)/check
 	set -e; slower=; for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS)/pimd.v VIEWS_SPEF=$(VIEWS)/pimd_$$corner.spef \
+	        MODEL_SDC=$(VIEWS)/model/pimd_model.sdc FIGURES=$(VIEWS)/check/routed_$$corner.txt \
+	        $(STA) -no_splash -exit scripts/time_routed_ports.tcl > $(VIEWS)/logs/routed_$$corner.log 2>&1 \
+	        || { tail -n 20 $(VIEWS)/logs/routed_$$corner.log; exit 1; }; \
 	    LIBERTY=$(VIEWS)/pimd_$$corner.lib VIEWS_NETLIST=$(VIEWS)/pimd.v MODEL_SDC=$(VIEWS)/model/pimd_model.sdc \
 	        CHECK_DIR=$(VIEWS)/check FIGURES=$(VIEWS)/check/pimd_$$corner.txt SLOWER_FIGURES=$$slower \
-	        $(STA) -no_splash -exit scripts/check_timing_view.tcl; \
+	        ROUTED_FIGURES=$(VIEWS)/check/routed_$$corner.txt $(STA) -no_splash -exit scripts/check_timing_view.tcl; \
 	    slower=$(VIEWS)/check/pimd_$$corner.txt; \
 	done
 

@@ -34,7 +34,10 @@ read_verilog $wrapper
 link_design views_check
 puts "[file tail $::env(LIBERTY)]: [llength $names] ports in the netlist, [llength [get_ports *]] bits"
 
-# Clocks of the model's own constraints
+# Clocks and derates of the model's own constraints
+# A parent derates the model's arcs as it derates its own cells, so the check
+# does too. The clock-to-output arcs are written without the derate and read 5%
+# short otherwise, while the check arcs carry it already.
 set file [open $::env(MODEL_SDC)]
 set text [read $file]
 close $file
@@ -42,50 +45,30 @@ foreach {- name period} [regexp -all -inline {create_clock -name (\S+) -period (
     create_clock -name $name -period $period [get_ports $name]
 }
 set_propagated_clock [all_clocks]
+foreach line [regexp -all -inline -line {^set_timing_derate .*$} $text] {
+    eval $line
+}
 
-# Ports at the clock edge, with the constraints' output load
-set_input_delay 0 -clock clk_core [get_ports {cap_*}]
-set_input_delay 0 -clock pclk [get_ports {apb_paddr* apb_pwdata* apb_psel apb_penable apb_pwrite}]
-set_output_delay 0 -clock clk_core [get_ports irq_done]
-set_output_delay 0 -clock pclk [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_load 0.015 [all_outputs]
+source [file join [file dirname [info script]] port_timing.tcl]
 
-# Worst figure of a group of ports, the check's margin at an input or the arrival at an output
-proc worst {what ports delay} {
-    if {[get_property [lindex $ports 0] direction] eq "input"} {
-        set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint]
-        set figure margin
-    } else {
-        set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint]
-        set figure data_arrival_time
-    }
-    if {![llength $paths]} {
-        fail "$what: no timed path"
-        return ""
-    }
-    set values [lmap path $paths {expr {[$path $figure] * 1e9}}]
-    set value [tcl::mathfunc::max {*}$values]
-    puts [format "  %-34s %8.3f ns over %d ports" $what $value [llength $paths]]
-    return $value
+# Worst figure of each group
+set file [open $::env(FIGURES) w]
+puts $file [join [port_figures $port_groups] \n]
+close $file
+set model [read_port_figures $::env(FIGURES)]
+proc worst {figures kind} {
+    return [tcl::mathfunc::$kind {*}[dict values $figures]]
 }
 
 set period [expr {[get_property [get_clocks clk_core] period]}]
-set figures {}
-foreach {name ports delay} {
-    cap_setup {cap_*} max
-    cap_hold {cap_*} min
-    apb_setup {apb_paddr* apb_pwdata* apb_psel apb_penable apb_pwrite} max
-    irq_done_clock_to_output irq_done max
-    apb_clock_to_output {apb_prdata* apb_pready apb_pslverr} max
-} {
-    set value [worst $name [get_ports $ports] $delay]
-    if {$value eq ""} {
+foreach {name pattern delay kind} $port_groups {
+    if {![dict exists $model $name]} {
+        fail "$name: no timed path"
         continue
     }
-    dict set figures $name $value
-    if {[string match *clock_to_output $name] && ($value <= 0 || $value >= $period)} {
+    set value [worst [dict get $model $name] $kind]
+    puts [format "  %-30s %8.3f ns over %d ports" $name $value [dict size [dict get $model $name]]]
+    if {[string match *clock_to_output* $name] && ($value <= 0 || $value >= $period)} {
         fail "$name: $value ns outside 0 to $period ns"
     }
     if {[string match *_setup $name] && abs($value) >= $period} {
@@ -95,24 +78,60 @@ foreach {name ports delay} {
 
 # A faster corner must give a shorter clock-to-output than the slower one.
 if {[info exists ::env(SLOWER_FIGURES)] && $::env(SLOWER_FIGURES) ne ""} {
-    set file [open $::env(SLOWER_FIGURES)]
-    set slower [read $file]
-    close $file
-    foreach name {irq_done_clock_to_output apb_clock_to_output} {
-        if {![dict exists $slower $name] || ![dict exists $figures $name]} {
+    set slower [read_port_figures $::env(SLOWER_FIGURES)]
+    foreach {name pattern delay kind} $port_groups {
+        if {![string match *clock_to_output* $name]} {
+            continue
+        }
+        if {![dict exists $slower $name] || ![dict exists $model $name]} {
             fail "$name: missing at one corner"
-        } elseif {[dict get $figures $name] >= [dict get $slower $name]} {
-            fail [format "%s: %.3f ns, not below %.3f ns at the slower corner" \
-                $name [dict get $figures $name] [dict get $slower $name]]
+            continue
+        }
+        set value [worst [dict get $model $name] $kind]
+        set limit [worst [dict get $slower $name] $kind]
+        if {$value >= $limit} {
+            fail [format "%s: %.3f ns, not below %.3f ns at the slower corner" $name $value $limit]
         }
     }
 }
 
-set file [open $::env(FIGURES) w]
-dict for {name value} $figures {
-    puts $file [format "%s %.4f" $name $value]
+# Model against the routed block
+# ROUTED_FIGURES holds the same figures of the routed netlist at this corner, on
+# the parasitics that the model was written from. Every port must agree within
+# 20 ps or 2% of its routed figure, whichever is larger, and every port with a
+# routed path must have an arc in the model.
+set routed [read_port_figures $::env(ROUTED_FIGURES)]
+puts [format "  %-30s %8s %8s %8s" group model routed diff]
+foreach {name pattern delay kind} $port_groups {
+    if {![dict exists $routed $name]} {
+        fail "$name: no routed path"
+        continue
+    }
+    set routed_ports [dict get $routed $name]
+    set model_ports [expr {[dict exists $model $name] ? [dict get $model $name] : {}}]
+    foreach port [lsort -dictionary [dict keys $model_ports]] {
+        if {![dict exists $routed_ports $port]} {
+            fail "$name: model arc at $port, which has no routed path"
+        }
+    }
+    foreach port [lsort -dictionary [dict keys $routed_ports]] {
+        set expected [dict get $routed_ports $port]
+        if {![dict exists $model_ports $port]} {
+            fail "$name: no model arc at $port"
+            continue
+        }
+        set difference [expr {[dict get $model_ports $port] - $expected}]
+        if {abs($difference) > max(0.020, 0.02 * abs($expected))} {
+            fail [format "%s: %s %.3f ns in the model, %.3f ns routed" \
+                $name $port [dict get $model_ports $port] $expected]
+        }
+    }
+    if {[dict size $model_ports]} {
+        set value [worst $model_ports $kind]
+        set expected [worst $routed_ports $kind]
+        puts [format "  %-30s %8.3f %8.3f %+8.3f" $name $value $expected [expr {$value - $expected}]]
+    }
 }
-close $file
 
 if {[llength $failures]} {
     puts "timing view check FAILED: [llength $failures] faults"
