@@ -163,3 +163,11 @@ says = "subtraction unit: update_valid not low in the core reset"
 patch = "tests/faults/mutant_107.patch"
 command = "make check-whitebox"
 says = "crossing: core_address_q changed with no synchronized request"
+
+# a timing view that lost an arc fails the views check
+[[fault]]
+name = "views_dropped_arc"
+build = "tclsh tests/faults/drop_arc.tcl"
+command = "make check-views-timing VIEWS_CORNERS=slow"
+says = "cap_setup: no model arc at cap_valid"
+needs = ["build/views/pimd.v", "build/views/pimd_slow.spef", "build/views/pimd_slow.lib", "build/views/model/pimd_model.sdc"]
