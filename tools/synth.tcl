@@ -42,9 +42,15 @@ set_design_rules -same_polarity
 # Design
 set parameters {}
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
-    lappend parameters -G LANES=$::env(LANES)
+    lappend parameters -parameter LANES=$::env(LANES)
 }
-read_slang -top pimd {*}$parameters {*}$rtl_files
+
+# Registers are named as the sign-off RTL check's reader names them. A register
+# array that holds a memory is named by word and bit, any other array by bit
+# over the whole array, and a register that drives a module output after the
+# parent's net. With the default names the feeder's and lane array's arrays
+# found no partner in that check.
+read_rtl -top pimd -arrays bits {*}$parameters {*}$rtl_files
 link_design pimd
 
 # Constraints of the layout flow
