@@ -43,23 +43,24 @@ foreach inst [$block getInsts] {
         lappend flops $inst
     }
 }
-set first_stages {}
-set second_stages {}
-foreach inst $flops {
-    set base [regsub {\$.*$} [$inst getName] {}]
-    if {[string match *stage1_q* $base]} {
-        dict set first_stages $base $inst
-    } elseif {[string match *stage2_q* $base]} {
-        dict set second_stages $base $inst
-    }
-}
+
+# The second stage is found by its D pin, since a second stage that drives a
+# module output carries the name of the parent's net.
 set followers {}
-dict for {base inst} $first_stages {
-    set partner [regsub {stage1_q} $base {stage2_q}]
-    if {![dict exists $second_stages $partner]} {
-        error "synchronizer stage $base has no second stage $partner"
+foreach inst $flops {
+    if {![string match *stage1_q* [$inst getName]]} {
+        continue
     }
-    dict set followers $inst [dict get $second_stages $partner]
+    set second {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $flops} {
+            lappend second [$iterm getInst]
+        }
+    }
+    if {[llength $second] != 1} {
+        error "synchronizer stage [$inst getName] drives [llength $second] flops, not one second stage"
+    }
+    dict set followers $inst [lindex $second 0]
 }
 
 # Units in serpentine order within each domain
