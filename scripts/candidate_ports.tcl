@@ -34,16 +34,6 @@ proc names {objects} {
     return $result
 }
 
-proc matching {objects pattern} {
-    set result {}
-    foreach object $objects {
-        if {[string match $pattern [get_full_name $object]]} {
-            lappend result $object
-        }
-    }
-    return $result
-}
-
 # Worst path of one port, or a miss when a set is empty or no path is timed
 proc port_row {port starts ends what} {
     if {![llength $starts]} {
@@ -77,16 +67,28 @@ close [open $::env(REPORT).paths w]
 
 # Read ports
 # Each index register reaches, through the read mux, the data register that its
-# reader keeps in its own module.
+# reader keeps in its own module. Those are found as the registers outside the
+# file that both the index and the entries reach, because synthesis names a
+# data register after whatever net the RTL copies it to.
+set entries [get_cells -quiet ${file_prefix}entry_q*]
+set entry_reach {}
+if {[llength $entries]} {
+    set entry_outputs [get_pins -of_objects $entries -filter "direction == output"]
+    set entry_reach [names [get_fanout -from $entry_outputs -endpoints_only -only_cells]]
+}
 for {set port 0} {$port < 4} {incr port} {
     set starts [get_cells -quiet ${file_prefix}r${port}_index_q*]
     set ends {}
     if {[llength $starts]} {
         set outputs [get_pins -of_objects $starts -filter "direction == output"]
-        set reached [get_fanout -from $outputs -endpoints_only -only_cells]
-        set ends [matching $reached *r${port}_data_q*]
+        foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+            set name [get_full_name $cell]
+            if {![string match $file_prefix* $name] && $name in $entry_reach} {
+                lappend ends $cell
+            }
+        }
     }
-    port_row R$port $starts $ends "r${port}_index_q to r${port}_data_q"
+    port_row R$port $starts $ends "r${port}_index_q to its reader's data register"
 }
 
 # Write ports
@@ -95,14 +97,14 @@ for {set port 0} {$port < 4} {incr port} {
 # registers of the peak and subtraction units that reach the entries are the update
 # request (valid, index and amplitude). The power register is shared by both
 # requests and is reported under W0, where it passes the sorted compare.
-set entries [get_cells -quiet ${file_prefix}entry_q*]
+# Entry bits are numbered over the whole file, 40 to an entry.
 set data_pins {}
 set lag_pins {}
 if {[llength $entries]} {
     set data_pins [get_pins -of_objects $entries -filter "lib_pin_name == D"]
 }
 foreach pin $data_pins {
-    if {[regexp {entry_q\[\d+\]\[(\d+)\]} [get_full_name $pin] -> bit] && $bit >= 30} {
+    if {[regexp {entry_q\[(\d+)\]} [get_full_name $pin] -> bit] && $bit % 40 >= 30} {
         lappend lag_pins $pin
     }
 }

@@ -91,7 +91,7 @@ reason = "request and acknowledge levels of the four-phase handshake between the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.coarse_threshold_q", "u_apb_regs.fine_threshold_q", "u_apb_regs.energy_floor_q", "u_apb_regs.velocity_q"]
+from = ["u_apb_regs.settings_coarse_threshold", "u_apb_regs.settings_fine_threshold", "u_apb_regs.settings_energy_floor", "u_apb_regs.settings_velocity"]
 reason = "settings are held while a CTRL write is pending, and the sequencer copies them on the synchronized request"
 
 [[crossing]]
@@ -114,11 +114,6 @@ reason = "lockup latch where a scan chain passes from pclk flops to clk_core flo
 what = "unread_input"
 names = ["cap_tx_i[0]", "cap_tx_i[1]", "cap_tx_i[2]", "cap_tx_i[3]", "cap_tx_q[0]", "cap_tx_q[1]", "cap_tx_q[2]", "cap_tx_q[3]"]
 reason = "the basis is formed from the top 12 bits of the transmit sample, so its four low bits are not read"
-
-# register pairing of the RTL check
-[[retimed]]
-registers = ["u_core.u_feeder.*", "u_core.u_lane_array.*", "u_core.u_sequencer.*"]
-reason = "synthesis names a register that drives a module output after its instance, where the RTL reader names it after the parent's net, so these modules' registers find no partner by name; the equivalence run (make check-equivalence) proves the final netlist equal to the RTL"
 
 # faults of the own checks
 [[fault]]

@@ -1,5 +1,6 @@
-# deliberate test bug: sixteen delay cells in front of the D pin of one r0_data_q
-# register, so read port R0 misses the clk_core period at the slow corner
+# deliberate test bug: sixteen delay cells in front of the D pin of one bit of the
+# feeder's R0 data register (r0_data_q, which synthesis names after its copy
+# centre), so read port R0 misses the clk_core period at the slow corner
 
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
@@ -7,13 +8,13 @@ set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
 set flop NULL
 foreach inst [$block getInsts] {
-    if {[string match *r0_data_q* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match u_core.u_feeder.centre* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         set flop $inst
         break
     }
 }
 if {$flop eq "NULL" || $delay_cell eq "NULL"} {
-    error "no r0_data_q scan flop or no delay cell"
+    error "no R0 data scan flop (u_core.u_feeder.centre) or no delay cell"
 }
 
 # Delay chain at the register
