@@ -74,7 +74,7 @@ CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/fastroute.tcl
 
 .PHONY: synth floorplan place cts global-route route final gds layout \
-        flow-ci report-place report-timing check-floorplan early image
+        flow-ci report-place report-timing report-paths check-floorplan early image
 
 synth: $(NETLIST)
 
@@ -143,6 +143,18 @@ report-timing: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl flow/clock_report.
 	STAGE_DB=$< STAGE_SDC=$(RESULTS)/$(STAGE).sdc PARASITICS=$(STAGE_PARASITICS) \
 	    REPORT_DIR=$(FLOW_BUILD)/reports $(LAYOUT) flow/report_timing.tcl
 
+# Worst endpoints and port groups of the routed block, on the parasitics of a
+# sign-off run: make report-paths SIGNOFF_OUT=build/signoff/pimd
+SIGNOFF_OUT ?= build/signoff/pimd
+report-paths: $(RESULTS)/6_final.odb scripts/worst_paths.tcl
+	set -e; for mode in func shift; do for corner in slow fast; do \
+	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef); \
+	    PIMD_MODE=$$mode CORNER=$$corner STAGE_DB=$< PIMD_SDC=$(SDC) SPEF=$$spef \
+	        REPORT=$(FLOW_BUILD)/reports/paths/$${mode}_$${corner}.txt \
+	        $(LAYOUT) scripts/worst_paths.tcl > /dev/null; \
+	    cat $(FLOW_BUILD)/reports/paths/$${mode}_$${corner}.txt; echo; \
+	done; done
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(RESULTS)/3_place.def
 	PLACED_DEF=$< LEF_FILES="$(LEFS)" $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -185,7 +197,11 @@ clean-flow:
 # The project's own checks run on the routed layout first, then the sign-off
 # command on every check; both must pass.
 .PHONY: signoff
+# SIGNOFF_FLAGS passes --release or --record to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: layout views
+	$(MAKE) check-floorplan check-whitebox
 	$(MAKE) checks CHECKS_PLACED_DB=$(RESULTS)/6_final.odb CHECKS_DIR=build/checks/final
 	$(MAKE) check-views
-	signoff run signoff/pimd.toml --out build/signoff/pimd
+	signoff run signoff/pimd.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd
+	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd
