@@ -35,11 +35,13 @@ start=$(date +%s)
 
 # Reference
 # Scan is added in the layout, so scan_out leaves the reference and the netlist.
+# Register arrays are named as synthesis names them (--names slang), so that
+# every register pairs by name.
 lib_options=()
 for lib in "${libs[@]}"; do
     lib_options+=(--lib "$lib")
 done
-if ! (cd "$root" && $synthesis_tool ref --top pimd "${lib_options[@]}" --remove-port scan_out \
+if ! (cd "$root" && $synthesis_tool ref --top pimd --names slang "${lib_options[@]}" --remove-port scan_out \
         --threads "$threads" -o "$work/reference/pimd.v" --findings "$work/reference/findings.txt" \
         "${rtl[@]}") > "$work/reference/ref.log" 2>&1; then
     cat "$work/reference/ref.log" >&2
