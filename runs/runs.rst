@@ -35,5 +35,5 @@ S1    053d052    whole sign-off on layout R1                  27 pass, 3 fail; s
 S2    4194d73    whole sign-off on layout R3                  SIGNOFF PASS, 29 pass; signoff_runs.rst
 S3    66371ad    make signoff in a fresh clone                SIGNOFF PASS, 30 pass; signoff_runs.rst
 E2-E5 053d052    engine bench, case all_hits, LANES 2 to 5    pass; lane_counts.rst
-V1    22f85cd    hand-off views by RC corner, views check     pass, every port within 8 ps; views.rst
+V1    76ac1d6    hand-off views by RC corner, views check     pass, every port within 8 ps; views.rst
 ===== ========== ============================================ ==========================================

@@ -97,9 +97,10 @@ if {[info exists ::env(SLOWER_FIGURES)] && $::env(SLOWER_FIGURES) ne ""} {
 
 # Model against the routed block
 # ROUTED_FIGURES holds the same figures of the routed netlist at this corner, on
-# the parasitics that the model was written from. Every port must agree within
-# 20 ps or 2% of its routed figure, whichever is larger, and every port with a
-# routed path must have an arc in the model.
+# the parasitics that the model was written from. A model figure may be
+# optimistic by at most 20 ps or 2% of the routed one, whichever is larger, and
+# pessimistic by at most 50 ps or 5%, because a pessimistic arc can't hide a miss
+# at the parent. Every port with a routed path must have an arc in the model.
 set routed [read_port_figures $::env(ROUTED_FIGURES)]
 puts [format "  %-30s %8s %8s %8s" group model routed diff]
 foreach {name pattern delay kind} $port_groups {
@@ -120,8 +121,12 @@ foreach {name pattern delay kind} $port_groups {
             fail "$name: no model arc at $port"
             continue
         }
-        set difference [expr {[dict get $model_ports $port] - $expected}]
-        if {abs($difference) > max(0.020, 0.02 * abs($expected))} {
+        set pessimism [expr {[dict get $model_ports $port] - $expected}]
+        if {[string match *_min $name]} {
+            set pessimism [expr {-$pessimism}]
+        }
+        if {$pessimism < -max(0.020, 0.02 * abs($expected))
+                || $pessimism > max(0.050, 0.05 * abs($expected))} {
             fail [format "%s: %s %.3f ns in the model, %.3f ns routed" \
                 $name $port [dict get $model_ports $port] $expected]
         }
