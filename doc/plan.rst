@@ -968,11 +968,21 @@ plus macro area over core area, measured by the project's own script on the
 placed, scan-inserted netlist before the clock tree and repair. The measured
 figure is recorded in runs/.
 
-At 52% utilization the core needs 1.33 / 0.52 = 2.56 mm². At 1.5:1 with the long
-edges north and south this is 1,958 x 1,306 um. We round it to a core of
-1,970 x 1,300 um (2.561 mm², 51.9%) and a die of 2,010 x 1,340 um, with the core
-20 um inside the die edge. The outline is recomputed from measured areas at RTL
-freeze and then fixed.
+At 52% utilization the core needs 1.33 / 0.52 = 2.56 mm². The chip places the
+die, so the 1.5:1 ratio, with the long edges north and south, holds for the die,
+and the core is the die less margins of at least 20 um. With the die width
+W = 1.5 H and margins mx and my, the core area A / u gives
+(1.5 H - 2 mx) (H - 2 my) = A / u, which for this estimate is a die of about
+2,000 x 1,333 um. The outline is recomputed from measured areas at RTL freeze
+and then fixed.
+
+At RTL freeze the frozen two-lane netlist, with every flop counted at its scan
+twin's size, measured 1,504,331 um². At 52% and with margins of 20.16 um in x
+and 22.68 um in y (whole sites and rows), the die comes to
+2,137.44 x 1,425.06 um, with its height rounded to whole rows of 3.78 um and
+its width to whole sites of 0.48 um. Its ratio is 1.49989, 0.15 um short of
+1.5 in width, and its area is 3,045,980 um². The core is 2,097.12 x 1,379.70 um
+(365 rows), at 51.99%.
 
 Macro rows
 ----------
@@ -980,9 +990,9 @@ Macro rows
 The macros' pins lie on one long edge in Metal2 (the south edge in R0), so every
 macro stands horizontal in R0 or MX. They form three rows, and the macros of each
 row are aligned in x. All coordinates below are lower-left corners in die
-coordinates, at the outline measured on the two-lane netlist (a core of
-2,083.20 x 1,391.04 um in a die of 2,123.52 x 1,436.40 um, with margins of
-20.16 um in x and 22.68 um in y on the site grid).
+coordinates, at the fixed outline (a core of 2,097.12 x 1,379.70 um in a die of
+2,137.44 x 1,425.06 um, with margins of 20.16 um in x and 22.68 um in y on the
+site grid).
 
 .. list-table::
    :header-rows: 1
@@ -994,12 +1004,12 @@ coordinates, at the outline measured on the two-lane netlist (a core of
      - pins face
      - used by
    * - north, on the core edge
-     - full-rate receive (190.16, 1222.38), coarse list (1084.64, 1294.94)
+     - full-rate receive (190.16, 1211.04), coarse list (1084.64, 1283.60)
      - R0
      - south, into the upper channel
      - restore copy, peak unit, APB
    * - middle
-     - decimated basis (190.16, 811.04), decimated receive (1084.64, 811.04)
+     - decimated basis (190.16, 799.70), decimated receive (1084.64, 799.70)
      - R0
      - south, into the lower channel
      - coarse pass
@@ -1021,15 +1031,15 @@ The macros block Metal1 to Metal4, so logic lives in the channels between rows:
 
 * The west column (x 20 to 190, about 150 um usable after the halo) is free of
   macros over the full height and holds the capture front beside its pins.
-* The lower channel (y 234.02 to 791.04, 557 um usable) holds the lane array,
+* The lower channel (y 234.02 to 779.70, 546 um usable) holds the lane array,
   peak unit, candidate file, feeder and subtraction unit, between the coarse
   pair above and the fine pair below. Both rows' pins face into it.
-* The upper channel (y 1022.38 to 1202.38, 180 um usable) and the north-east
+* The upper channel (y 1011.04 to 1191.04, 180 um usable) and the north-east
   corner (east of x 1521, above the middle row) hold the sequencer, the APB
   register file, the result registers and the crossings, beside the north row's
   pins and the APB pins.
-* The east strip (x 1889 to 2103, 214 um) runs the full height beside the middle
-  and south rows. It carries pclk and irq_done and takes cells that do not fit
+* The east strip (x 1889 to 2117, 228 um) runs the full height beside the middle
+  and south rows. It carries pclk and takes cells that do not fit
   in the channels, much of the lane array and part of the peak unit.
 
 Every macro has a halo of at least 20 um. Soft placement blockages keep logic
@@ -1091,15 +1101,17 @@ Pins
      - placement
    * - west
      - cap_tx_i, cap_tx_q, cap_rx_i, cap_rx_q, cap_valid, cap_trigger (66)
-     - spread beside the lower channel, about 6 um apart
+     - the 58 read bits spread beside the lower channel, about 6.7 um apart,
+       and the eight unread low bits of cap_tx_i and cap_tx_q at the two ends
    * - north
      - APB and presetn (82)
      - over the north-east corner, clear of the north row
    * - south
      - clk_core, pclk, rst_core_n, irq_done, test_mode, scan_en, scan_in,
        scan_out (14)
-     - clk_core and rst_core_n in the gap's mouth, pclk and irq_done below the
-       east strip, scan pins at the two ends near their chains
+     - clk_core at the centre of the gap, rst_core_n, irq_done, test_mode,
+       scan_en and the scan pins beside it in the gap, pclk below the east
+       strip
 
 South pins sit only where no macro row touches the core edge, which is the west
 column, the gap and the east strip.
