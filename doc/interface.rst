@@ -623,43 +623,461 @@ requests can meet on one address or resource.
 Integration notes
 =================
 
+The block goes into the chip as one hard macro. The figures in this section
+come from the routed layout of run R4 and from the partial sign-off run P4 on
+that layout, as each table says. The slow corner is 1.08 V and 125 C with
+maximum RC, and the fast corner is 1.32 V and -40 C with minimum RC (the SRAMs'
+fast view is at -55 C).
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 10
+
+   * - item
+     - value
+     - run
+   * - die
+     - 2,137.44 x 1,425.06 um (3.046 mm²), 1.5:1 with the long edges north and
+       south, origin at the lower-left corner
+     - R4
+   * - core
+     - 2,097.12 x 1,379.70 um (2.893 mm²), from (20.16, 22.68) to
+       (2,117.28, 1,402.38)
+     - R4
+   * - margins
+     - 20.16 um west and east, 22.68 um south and north
+     - R4
+   * - metal used
+     - Metal1 to TopMetal1, with 59.6 mm of signal wire on TopMetal1
+     - P4
+   * - metal free
+     - TopMetal2, which holds no shape of the block
+     - P4
+
+Supply pins
+-----------
+
+The supply pins are TopMetal1 straps that run north to south over the height of
+the core. VDD and VSS alternate, 37.8 um apart. The abstract LEF and the DEF
+give each strap as one shape of the VDD or VSS pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 10 10 16 26 10
+
+   * - net
+     - straps
+     - layer
+     - width
+     - pitch
+     - first and last centre
+     - extent
+     - run
+   * - VDD
+     - 28
+     - TopMetal1, vertical
+     - 3.2 um
+     - 75.6 um
+     - x 71.56 and 2,112.76 um
+     - y 22.46 to 1,402.60 um or beyond
+     - R4
+   * - VSS
+     - 28
+     - TopMetal1, vertical
+     - 3.2 um
+     - 75.6 um
+     - x 33.76 and 2,074.96 um
+     - y 22.46 or below to 1,402.60 um
+     - R4
+
+The chip grid lands on these straps from TopMetal2, whose preferred direction is
+horizontal, through TopVia2 where its straps cross them. A horizontal TopMetal2
+strap anywhere over the core crosses all 28 straps of its net. The supply is
+1.2 V nominal.
+
+Keep-outs
+---------
+
+The abstract LEF obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+over the whole outline, pin shapes included, and leaves TopMetal2 free. The chip
+routes nothing on those six layers over the block. It reaches a signal pin from
+outside the die edge on the pin's own layer, and a supply strap only from above
+through TopVia2.
+
+Inside the block the six SRAMs stand in three rows, at the places in the table
+(lower-left corners in die coordinates, run R4). Each has a placement halo of
+20 um on every side. The macros' own views obstruct Metal1 to Metal4 over them,
+so only Metal5 and TopMetal1 cross an SRAM. Metal5 carries the SRAM supply
+straps (2.4 um wide at a 12 um pitch) and signals, and TopMetal1 carries the
+block's supply straps and signals. Soft placement blockages keep cells out of
+the 110 um gap between the two macros of each row and out of its mouths
+(x 954.64 to 1,104.64).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 18 20 12
+
+   * - instance
+     - macro
+     - size (um)
+     - lower left (um)
+     - orientation
+   * - u_core.u_full_receive.u_macro
+     - 512x64
+     - 784.48 x 191.34
+     - (190.16, 1,211.04)
+     - R0
+   * - u_core.u_coarse_list.u_macro
+     - 256x32
+     - 416.64 x 118.78
+     - (1,084.64, 1,283.60)
+     - R0
+   * - u_core.u_decimated_basis.u_macro
+     - 512x64
+     - 784.48 x 191.34
+     - (190.16, 799.70)
+     - R0
+   * - u_core.u_decimated_receive.u_macro
+     - 512x64
+     - 784.48 x 191.34
+     - (1,084.64, 799.70)
+     - R0
+   * - u_core.u_full_basis.u_macro
+     - 512x64
+     - 784.48 x 191.34
+     - (190.16, 22.68)
+     - MX
+   * - u_core.u_residual.u_macro
+     - 512x64
+     - 784.48 x 191.34
+     - (1,084.64, 22.68)
+     - MX
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge, 0.2 um wide and 0.72 um deep.
+The north and south pins are on Metal2 and the west pins on Metal3, and no pin is
+on the east edge. A span runs between pin centres, in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 10 24 10
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - span along the edge
+     - run
+   * - capture bus: cap_tx_i[15:4], cap_tx_q[15:4], cap_rx_i, cap_rx_q,
+       cap_valid, cap_trigger
+     - 58
+     - west
+     - Metal3
+     - y 360.78 to 747.18 um
+     - R4
+   * - unread capture bits cap_tx_q[3:0]
+     - 4
+     - west
+     - Metal3
+     - y 2.10 to 4.62 um
+     - R4
+   * - unread capture bits cap_tx_i[3:0]
+     - 4
+     - west
+     - Metal3
+     - y 1,416.66 to 1,419.18 um
+     - R4
+   * - APB (apb_*) and presetn
+     - 82
+     - north
+     - Metal2
+     - x 1,522.08 to 1,599.84 um
+     - R4
+   * - clk_core
+     - 1
+     - south
+     - Metal2
+     - x 1,029.60 um
+     - R4
+   * - rst_core_n, irq_done, test_mode, scan_en, scan_in[3:0], scan_out[3:0]
+     - 12
+     - south
+     - Metal2
+     - x 979.68 to 1,079.52 um
+     - R4
+   * - pclk
+     - 1
+     - south
+     - Metal2
+     - x 1,889.76 um
+     - R4
+   * - VDD, VSS
+     - 2
+     - over the core
+     - TopMetal1
+     - 28 straps each, as above
+     - R4
+
+All south pins except pclk sit in the gap of the south SRAM row (x 974.64 to
+1,084.64), with clk_core at its centre. pclk sits below the east strip, which
+carries its tree up to the APB region. The APB pins lie over the north-east
+corner, east of the coarse list memory.
+
+The four low bits of each transmit component are not read, because the basis
+takes only the top 12 bits. These eight pins have no load inside the block, and
+the pin placer put them at the two ends of the west edge. They can be tied or
+left open.
+
 Clocks and resets
 -----------------
 
 clk_core is the front end's sample clock and pclk the APB clock. They need no
 phase or frequency relation. Both resets are asserted asynchronously and
-released inside the block through its own synchronizers. No reset sequence
-between the two domains is needed.
+released inside the block through its own synchronizers, so no reset sequence
+between the two domains is needed. The constraints give rst_core_n and presetn
+no port budget and bound only their travel from the pin to the flops, at
+8.138 ns.
 
 irq_done is a clk_core level. An interrupt controller on another clock must
 synchronize it.
 
-The capture bus arrives from an unregistered path-select mux on the far side of
-the die. Its arrival must stay within 5.29 ns of the clk_core edge at the west
-pins, because the block keeps the remaining 2.6 ns for its own input buffer, wire
-and setup.
+The table gives the insertion delay of each clock, from the edge at its port to
+the register clock pins, on the extraction of run P4. Each arrival is the mean
+of the early and the late arrival, so the block's 5% derates cancel out. Clock
+gates and SRAMs are not counted. The clk_core spread at the slow corner is the
+block's clock skew of 0.233 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 12 12 10
+
+   * - clock
+     - corner
+     - registers
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - run
+   * - clk_core
+     - slow
+     - 6,334
+     - 1.647
+     - 1.748
+     - 1.880
+     - P4
+   * - clk_core
+     - fast
+     - 6,334
+     - 0.670
+     - 0.719
+     - 0.777
+     - P4
+   * - pclk
+     - slow
+     - 199
+     - 0.787
+     - 0.789
+     - 0.792
+     - P4
+   * - pclk
+     - fast
+     - 199
+     - 0.341
+     - 0.345
+     - 0.347
+     - P4
+
+The port budgets are those in the table under Ports. The constraints count every
+input and output delay from the clock edge as the block's registers see it,
+which is the mean arrival in this table, not the edge at the clock port. The
+Liberty models contain the trees, so their arcs count from the clock ports, and a
+parent that times with them needs no clock latency of its own for the block.
+
+For example, the capture bus arrives from an unregistered path-select mux on the
+far side of the die. Its data must reach the west pins within 5.29 ns of the
+clk_core edge at the block's registers, which at the slow corner comes 1.748 ns
+after the edge at the clk_core pin. The block keeps the remaining 2.6 ns for its
+own input buffer, wire and setup.
+
+SRAM clock advance
+------------------
+
+The SRAM clock pins (A_CLK) hang on a point of the clk_core tree about 0.8 ns
+ahead of their interface registers at the slow corner. The layout settings give
+the target as SRAM_CLOCK_ADVANCE, and the clock tree script builds it after the
+register tree with a buffer at the tap (sg13g2_buf_8) and one in front of each
+clock pin (sg13g2_buf_4). We need it because the kit's models ask for up to
+1.05 ns of hold on A_DIN and A_BM at the slow corner, and a register clocked
+together with the macro gives only about 0.4 ns of clock-to-output and wire. The
+advance is real clock skew and no timing exception stands for it. It is part of
+the Liberty models. A chip flow that resizes or rebuffers the block's netlist
+must keep both buffers of each branch (they are dont_touch in the layout),
+because no constraint asks for the advance.
+
+The advance is the mean clock arrival at a memory's interface registers less the
+arrival at its A_CLK, on the extraction of run P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 10
+
+   * - instance
+     - A_CLK, slow (ns)
+     - advance, slow (ns)
+     - advance, fast (ns)
+     - run
+   * - u_core.u_full_receive.u_macro
+     - 1.000
+     - 0.763
+     - 0.328
+     - P4
+   * - u_core.u_coarse_list.u_macro
+     - 0.916
+     - 0.852
+     - 0.386
+     - P4
+   * - u_core.u_decimated_basis.u_macro
+     - 0.959
+     - 0.806
+     - 0.347
+     - P4
+   * - u_core.u_decimated_receive.u_macro
+     - 0.843
+     - 0.928
+     - 0.401
+     - P4
+   * - u_core.u_full_basis.u_macro
+     - 1.201
+     - 0.546
+     - 0.240
+     - P4
+   * - u_core.u_residual.u_macro
+     - 0.919
+     - 0.854
+     - 0.370
+     - P4
+
+The full-rate basis memory gets the least advance. The worst hold slack of the
+block is +0.073 ns at the fast corner, at A_DIN[18] of the decimated basis memory
+(P4). It rests on the kit's SRAM model and is an estimate.
 
 Power
 -----
 
-The supply pins are the TopMetal1 straps, on which the chip grid lands from
-TopMetal2. The block uses no TopMetal2. The static IR-drop limit is 3% per rail
-for the chip grid down to the block's pins and the block's grid together,
-because the two drops add. The block's own drop is recorded in runs/, and the
-chip grid must stay within the rest.
+The block's static IR drop counts against the specification's limit of 3% per
+rail, which covers the chip grid down to the TopMetal1 straps and the block's
+grid below them together, because the two drops add. P4 analysed the block at
+1.2 V with each rail held ideal along all 28 of its straps, and with the power of
+the workload run at the typical corner (36.34 mW, of which 9.44 mW is in the
+clock network).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 10
+
+   * - rail
+     - drop in the block
+     - left to the chip grid (of 36 mV)
+     - run
+   * - VDD
+     - 1.52 mV (0.127%)
+     - 34.5 mV (2.87%)
+     - P4
+   * - VSS
+     - 0.654 mV (0.055%)
+     - 35.3 mV (2.95%)
+     - P4
+
+Because the analysis holds each strap at the supply over its whole length, the
+drop along a strap between two TopVia2 landings of the chip grid falls in the
+chip grid's share.
 
 Scan
 ----
 
-The block has four scan chains between scan_in and scan_out, stitched in the
-layout. test_mode is held at 1 throughout scan test, so every reset follows its
-pin directly, and scan_en opens every clock gate during shift. In shift the
-tester drives clk_core and pclk in phase at 20 MHz.
+test_mode is 0 in functional use and held at 1 throughout scan test, in shift
+and in capture. With test_mode at 1 every reset synchronizer passes its reset
+pin straight through, so rst_core_n and presetn reset their flops directly and
+asynchronously. They must be held high (deasserted) during shift. scan_en is 0
+in functional use and 1 in shift. It is the test enable of all four clock gates
+(sg13g2_slgcp_1), so every gate passes the clock while scan_en is high. In
+capture the gates follow their own enables, which are scan flops. Sign-off holds
+scan_en and test_mode constant in each mode, so their changes are not timed, and
+scan_en must settle between shift and capture while both clocks are low.
+
+The four chains were stitched by location in the layout. Chain i runs from
+scan_in[i] to scan_out[i]. Chain 0 holds all pclk flops first and then clk_core
+flops, and a lockup latch (sg13g2_dllrq_1, instance scan_lockup_0_0) joins the
+two parts. The latch is transparent while pclk is low, so the first clk_core
+flop takes the last pclk flop's bit half a shift period later. The other chains
+hold clk_core flops only. Each chain ends on a clk_core flop with a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 12 14 14 12
+
+   * - chain
+     - scan_in
+     - scan_out
+     - flops
+     - lockup latches
+     - inverters
+     - run
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - 1,634
+     - 1
+     - 66
+     - R4
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - 1,633
+     - 0
+     - 16
+     - R4
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - 1,633
+     - 0
+     - 106
+     - R4
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - 1,633
+     - 0
+     - 70
+     - R4
+
+The chains hold all 6,533 flops, 199 of them on pclk. The inverters are
+inverter cells and inverted flop outputs on the scan path. Their number is even on
+every chain, so scan_out carries the bit that entered scan_in, but flops inside
+a chain may hold it inverted. No chain order file is handed off, so the pattern
+generator traces the chains in the netlist. The project's scan shift simulation
+of R4's netlist shifted every chain with no unknown or wrong bit.
+
+In shift the tester drives clk_core and pclk in phase at 20 MHz. At the slow
+corner the clk_core registers are then clocked about 0.96 ns after the pclk
+registers, which the lockup latch absorbs. In the shift mode P4 finds a worst
+setup or recovery slack of +2.046 ns at the slow corner and a worst hold slack
+of +0.073 ns at the fast corner.
 
 Scan capture is not timed in any mode. The patterns must pulse only one of the
 two clock ports in each capture cycle and hold the other low. A capture cycle
 that pulsed both would let a pclk register change early in the cycle and race the
 clk_core register it feeds, which is clocked later through the deeper tree.
+
+The SRAMs are on no chain, and their BIST inputs are tied to 0. The read data
+registers capture A_DOUT, so a pattern generator that does not model the
+memories must take those captures as unknown.
 
 Hand-off views
 --------------
@@ -690,3 +1108,30 @@ derates of 5% early and late on cell delays. The model's clock-to-output arcs
 are written without the derate, while its setup and hold arcs at the inputs
 already contain it, so a parent without the derates reads the outputs 5% early.
 Where the block is timed flat, each corner takes the SPEF of its own name.
+
+The models are written in the func mode. The shift mode and the typical corner
+have no model, so the chip takes shift timing from the block's own sign-off or
+times the block flat with the netlist, the SPEF and the shift constraints.
+
+Not checked
+-----------
+
+* The block has no metal fill, and its DRC runs without the kit's density rules,
+  so metal density is left to the chip.
+* The SRAMs are the kit's black boxes in DRC and LVS. Only their pins and the
+  spacing and shorts of the block's metal to theirs are checked.
+* Timing that rests on the kit's SRAM models is an estimate. This covers the
+  SRAM read, setup and hold paths, the hold that the clock advance is built for
+  and the worst hold slack given above.
+* P4 left out DRC, LVS, the RTL check, the bench and the gate-level simulation.
+  The whole sign-off run S4 rebuilt layout R4 byte for byte and passed them
+  all.
+* The IR drop is static. Dynamic drop and electromigration are not checked.
+* The power comes from a workload run without cell delays, so glitch power is
+  left out.
+* The extraction has nothing above TopMetal1. Chip wires on TopMetal2 over the
+  block add coupling that the SPEF and the models do not contain.
+* Scan capture is not timed, and sign-off does not search the shift mode for
+  crossings. The equivalence check of P4 compares the netlists with scan_en and
+  test_mode at 0 and leaves out scan_out, so the scan paths rest on the scan
+  shift simulation.
