@@ -5,8 +5,9 @@ Pterosaur-PIMD design review
 The plan was reviewed before design work by readers who had no part in it, and
 again once its details were settled. Each row below is a fault shown with a
 concrete case (DR rows from the first review, R2 rows from the second, F rows
-from the layout flow), with the fix that went into the specification and what
-covers it. No requirement was eased.
+from the layout flow, C rows from reading the first signed-off layout and V
+from the hand-off views), with the fix and what covers it. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,78 @@ covers it. No requirement was eased.
      - run record Congestion at the middle row (runs G1 to G8, R2, R3), and
        the floorplan check
      - passes (run R3, no overflow, 0 router DRC markers)
+   * - C-1
+     - The outline was not 1.5:1. The core was sized at 1.5:1 and the margins
+       added, so the die that the chip places (the abstract's SIZE) was
+       2,123.52 x 1,436.40 um, 1.478:1. The README's 1.498:1 was the core's.
+     - medium
+     - The die is derived at 1.5:1 and 52% from the frozen netlist and fixed
+       at 2,137.44 x 1,425.06 um (1.49989:1, 0.15 um short of 1.5 in width on
+       the 0.48 um site grid), 3,045,980 um² against the goal of 3,050,300.
+       The core is the die less the margins, 2,097.12 x 1,379.70 um at
+       51.99%. The east column gains 14 um and the lower channel loses 11 um.
+     - floorplan check (die ratio within 0.0005, area, fails on the R3
+       outline), sign-off goal die_area_um2, runs R4 and S4 (outline.rst)
+     - passes (runs R4, S4)
+   * - C-2
+     - The ``[[retimed]]`` entry was used for what it is not. It listed every
+       register of the feeder, lane array and sequencer, which synthesis never
+       moved, so the RTL check paired none of them.
+     - medium
+     - Synthesis names register arrays and output registers as the check's
+       reader does, and the entry is gone. All 6,533 registers pair, and 303
+       compare points (multipliers, squarers, power sums) rest on random
+       cycles as before.
+     - runs N1 (fails without the entry on the old names) and N2 (passes),
+       register_names.rst, and the rtl check of run S4
+     - passes (runs N2, S4)
+   * - C-3
+     - The project's own checks were never seen to fail: scan shift, the
+       four-state reset run, the candidate file's port report, the floorplan
+       check and the views read-back.
+     - medium
+     - A ``[[fault]]`` for each in the sign-off configuration: a scan enable
+       tied low, irq_done without reset, sixteen delay cells on an R0 data
+       register, a turned macro and a timing view without an arc.
+     - the faults check of run S4
+     - passes (runs F1, S4)
+   * - C-4
+     - Mutants 97, 101 and 107 survived with their catching test written down
+       but not added. The sign-off bench may not reach inside the design, and
+       the mutant check runs a netlist without internal names, so no bench
+       check can catch them there.
+     - low
+     - White-box checks bound into the testbench (make check-whitebox, in CI)
+       catch each. The three stay survivors of the sign-off draw, which still
+       meets its bars.
+     - three ``[[fault]]`` entries (the mutants as patches) in the faults
+       check of run S4, tb/survivors.rst
+     - caught outside the sign-off draw (runs F1, S4)
+   * - C-5
+     - No worst paths were on record, only the slacks of run S2.
+     - low
+     - make report-paths lists the five worst endpoints of each mode and
+       corner with their units, and the worst slack of each port group, on
+       the parasitics of a sign-off run.
+     - the record of run S4 (signoff_runs.rst)
+     - recorded (run S4)
+   * - C-6
+     - The layout picture could not be read. It showed the signal routing over
+       everything at 642 x 451 px, and one macro had no label.
+     - low
+     - make image draws the placed cells coloured by unit, the SRAMs labelled
+       by role and the pin groups, without routing, at 900 px.
+     - the README's picture of layout R4
+     - fixed (layout R4)
+   * - V-1
+     - Both Liberty models came from one nominal extraction. The slow model's
+       clock-to-output was up to 133 ps short at maximum RC, and the fast
+       model asked 75 ps too much APB setup and 19 ps too little APB hold at
+       minimum RC.
+     - medium
+     - One extraction a corner with sign-off's RC (capacitance x1.12 and
+       x0.88), each model from its own SPEF. make check-views times each model
+       against the routed block at its corner, port by port, within 20 ps or
+       2%.
+     - make check-views, fault views_dropped_arc, runs V1 (views.rst) and V2
+     - passes (runs V2, S4)
