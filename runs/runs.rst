@@ -22,18 +22,27 @@ G7    053d052    global route          +0.838  0       +0.100 8        --    801
 G8    053d052    global route          +1.119  0       +0.099 0        --    796,210   congestion.rst
 R2    053d052    GDS                   +1.257  0       +0.069 217      0     803,881   congestion.rst
 R3    053d052    GDS                   +1.265  0       +0.082 0        0     797,013   congestion.rst
+O1    31c9b86    GDS                   +1.143  0       +0.074 2        0     798,889   outline.rst (1.5:1 die)
+R4    c1183a9    GDS                   +1.011  0       +0.072 7        0     798,512   outline.rst, register_names.rst
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
 
 Function runs
 -------------
 
-===== ========== ============================================ ==========================================
+===== ========== ============================================ ====================================================
 run   commit     what ran                                     result
-===== ========== ============================================ ==========================================
+===== ========== ============================================ ====================================================
 B1    fdf5f05    sign-off lock, design and bench (ten runs)   pass, 20 s; coarse_cycles 49,182, lanes 2
 S1    053d052    whole sign-off on layout R1                  27 pass, 3 fail; signoff_runs.rst
 S2    4194d73    whole sign-off on layout R3                  SIGNOFF PASS, 29 pass; signoff_runs.rst
 S3    66371ad    make signoff in a fresh clone                SIGNOFF PASS, 30 pass; signoff_runs.rst
 E2-E5 053d052    engine bench, case all_hits, LANES 2 to 5    pass; lane_counts.rst
 V1    76ac1d6    hand-off views by RC corner, views check     pass, every port within 8 ps; views.rst
-===== ========== ============================================ ==========================================
+N1    89f7d4e    sign-off RTL check without [[retimed]], R3   fail, 97 + 77 registers unpaired; register_names.rst
+N2    c1183a9    sign-off RTL check without [[retimed]], R4   pass, 6,533 paired; register_names.rst
+P4    a6776ea    sign-off without DRC, LVS, RTL, bench, R4    20 pass, goals not measurable; signoff_runs.rst
+F1    1c69e5c    sign-off faults check, R4                    pass, 8 of 8 faults caught; signoff_runs.rst
+V2    1c69e5c    hand-off views of R4, views check            pass after a one-sided tolerance; views.rst
+S4    1c69e5c    make signoff --record in a clean checkout    SIGNOFF PASS, 30 pass, 63 min; signoff_runs.rst
+S5    1c69e5c    sign-off --release on the layout of S4       RESULT_S5; signoff_runs.rst
+===== ========== ============================================ ====================================================

@@ -113,3 +113,173 @@ the routed netlist with the RTL), then the whole sign-off. The rebuilt DEF is
 byte-identical to run R3's, every own check passes, and sign-off ends with
 ``SIGNOFF PASS pimd: 30 passed``, now including the record check against
 runs/signoff.csv (18 of 18 figures within their bounds).
+
+Run P4: sign-off checks on layout R4
+------------------------------------
+
+``signoff run --only`` on the routed layout of run R4, with every check but
+DRC, LVS, the RTL check, the bench, coverage, mutants and gate-level
+simulation, to judge the layout before the whole run. Twenty checks passed,
+setup at +1.002 ns (func, slow), hold at +0.073 ns, IR drop 0.127% and power
+36.3 mW. The goals check could not judge coarse_lane_cycles, which comes from
+the bench, and failed as it must:
+
+.. code-block:: text
+
+   ERROR goals        1 of 2 items passed, 0 s
+           error coarse_lane_cycles: this run measured no figure bench_coarse_cycles
+
+The die-area goal passed at 3,045,980 um². The crossings check passed with the
+settings registers under their new names.
+
+Run F1: the planted faults
+--------------------------
+
+``signoff run --only faults`` with the layout of R4 in the build. Each
+``[[fault]]`` is planted in a copy of the project, and each own check that
+passes on the clean copy failed with its message:
+
+========================= =================================== ==================================================
+fault                     own check                           what it printed
+========================= =================================== ==================================================
+irq_done_no_reset         four-state reset run (RTL)          irq_done x
+scan_enable_tied_low      scan shift through every chain      bits unknown or wrong
+slow_read_port            candidate file's per-port report    MISS R0: slack -...
+turned_macro              floorplan and scan-target check     u_core.u_full_receive.u_macro is turned R90
+views_dropped_arc         views read-back and timing          cap_setup: no model arc at cap_valid
+mutant_97                 white-box checks                    core: answer_cycles_q changed with no core_request
+mutant_101                white-box checks                    subtraction unit: update_valid not low in the core reset
+mutant_107                white-box checks                    crossing: core_address_q changed with no synchronized request
+========================= =================================== ==================================================
+
+The first try of this run failed on views_dropped_arc, because the views check
+itself failed on the clean copy of R4 (run V2 in views.rst). Every fault runs in
+seconds, so none is kept for the release alone.
+
+Run S4: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 1c69e5c,
+with an empty build folder: synthesis to GDS, the hand-off views, the floorplan
+check, the white-box checks, the own checks on the routed layout, the views
+check at both corners, the whole sign-off with ``--record``, and the path
+report. It took 3,766 s (63 min), most of it in sign-off, where DRC alone ran
+3,341 s. The rebuilt DEF and netlist are byte-identical to run R4's
+(sha256 f825355d... and 07efb660...). Every own check passed, and sign-off
+ended:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 901 s
+   PASS  lvs          11 of 11 items passed, 972 s
+   PASS  drc          3 of 3 items passed, 3341 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 85 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pimd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+============================= =============== ===============
+figure                        S2 (layout R3)  S4 (layout R4)
+============================= =============== ===============
+die                           2,123.52 x      2,137.44 x
+                              1,436.40 um     1,425.06 um
+die area (goal 3,050,300)     3,050,224 um²   3,045,980 um²
+setup slack (func, slow)      +1.279 ns       +1.002 ns
+setup slack (shift, slow)     +2.399 ns       +2.046 ns
+hold slack (worst, fast)      +0.076 ns       +0.073 ns
+hold slack (slow)             +0.207 ns       +0.181 ns
+clock skew / latency          0.139 / 1.514   0.233 / 1.748 ns
+clock slew (typical)          52.9 ps         73.4 ps
+power (workload)              36.9 mW         36.3 mW
+IR drop (VDD)                 0.12% (1.45 mV) 0.127% (1.52 mV)
+placed cells                  48,025          48,286
+cell area                     797,013 um²     798,512 um²
+wire length                   2.77 m          2.77 m
+registers paired (rtl)        6,525, with     6,533, no
+                              [[retimed]]     entry
+mutants caught (all, control) 97%, 80%        97%, 80%
+lines, branches covered       99.6%, 98.7%    99.6%, 98.7%
+faults caught                 --              8 of 8
+============================= =============== ===============
+
+Worst paths
+~~~~~~~~~~~
+
+``make report-paths`` on S4's parasitics. Five worst setup endpoints in the
+func mode at the slow corner:
+
+====== ================================================= ===================================================== =================
+slack  start                                             end                                                   units
+====== ================================================= ===================================================== =================
++1.002 u_core.u_subtract.energy_pair[2]                  u_core.u_subtract.energy[29]                          subtraction unit
++1.055 u_core.u_lane_array.g_lane[0].u_lane.sum_first_q  u_core.u_lane_array.g_lane[0].u_lane.result_q[25]     correlator lanes
++1.057 u_core.u_lane_array.g_lane[1].u_lane.basis_q_q[5] u_core.u_lane_array.g_lane[1].u_lane.product_qq_q[22] correlator lanes
++1.076 u_core.u_subtract.report_amplitude_i[6]           u_core.u_subtract.sum_y[27]                           subtraction unit
++1.089 u_core.u_full_basis.u_macro/A_DOUT[11]            u_core.u_full_basis.read_data[11]                     SRAM, memory port
+====== ================================================= ===================================================== =================
+
+In the shift mode at the slow corner the five worst are recovery checks from
+rst_core_n to the sequencer's velocity registers, all at +2.045 to +2.046 ns.
+The scan ports have over 36 ns to spare at 20 MHz.
+
+Five worst hold endpoints at the fast corner, the same in both modes:
+
+====== ========================================= ============================================ =========================
+slack  start                                     end                                          units
+====== ========================================= ============================================ =========================
++0.073 u_core.u_capture.decimated_basis_data[18] u_core.u_decimated_basis.u_macro/A_DIN[18]   capture front, SRAM
++0.074 u_core.source_power_q[0][18]              u_core.u_subtract.report_amplitude_q[14]/SCD results, subtraction unit
++0.078 u_core.u_peak_unit.list_data[23]          u_core.u_coarse_list.read_data[30]/SCD       peak unit, memory port
++0.079 u_core.u_capture.decimated_basis_data[2]  u_core.u_decimated_basis.u_macro/A_DIN[2]    capture front, SRAM
++0.080 u_core.u_sequencer.fine_threshold[2]      u_core.u_sequencer.fine_threshold[0]/SCD     sequencer
+====== ========================================= ============================================ =========================
+
+Worst slack of each port group (func mode; scan ports: func for setup, as the
+scan budgets of the func mode count there):
+
+============ ========================= ========== =====================================================
+group        setup, slow               hold, fast worst setup path
+============ ========================= ========== =====================================================
+capture bus  +1.266 ns                 +0.134 ns  cap_tx_q[12] to u_core.u_capture.port_tx_q_q[8]
+APB inputs   +6.446 ns                 +0.159 ns  apb_paddr[0] to u_apb_regs.settings_fine_threshold[3]
+APB outputs  +9.514 ns                 +0.169 ns  u_apb_regs.apb_prdata[5] to apb_prdata[5]
+irq_done     +2.688 ns                 +0.358 ns  u_core.u_sequencer.irq_done to irq_done
+scan inputs  +2.962 ns (shift +37.444) +0.109 ns  scan_in[0] to u_apb_regs.hold_address_q[11]
+scan outputs +3.874 ns (shift +36.480) +0.215 ns  u_core.u_subtract.energy[23] to scan_out[2]
+============ ========================= ========== =====================================================
+
+The candidate file's per-port report of the hand-off views (slow corner, on
+the slow extraction of the routed block):
+
+==== ====== ===================================== ====================================
+port slack  start                                 end
+==== ====== ===================================== ====================================
+R0   +4.771 u_core.u_candidate_file.r0_index_q[1] u_core.u_feeder.centre[1]
+R1   +5.195 u_core.u_candidate_file.r1_index_q[1] u_core.u_peak_unit.r1_data_q[6]
+R2   +4.582 u_core.u_candidate_file.r2_index_q[1] u_core.u_subtract.update_lag[6]
+R3   +2.238 u_core.u_candidate_file.r3_index_q[1] u_core.r3_data_q[20]
+W0   +1.535 u_core.u_peak_unit.insert_power[1]    u_core.u_candidate_file.entry_q[138]
+W1   +3.049 u_core.u_subtract.r2_index[0]         u_core.u_candidate_file.entry_q[298]
+==== ====== ===================================== ====================================
+
+The next tenth of a nanosecond of setup would not come from one path. The five
+worst endpoints lie within 87 ps of each other in three units: the subtraction
+unit's energy accumulator and amplitude sums, both lanes' product and result
+registers, and the full-rate basis memory's read register. The first two are
+adder and multiplier chains, so a tenth there means a synthesis target 0.1 ns
+tighter on those units, which costs area in the lanes, the largest units. The SRAM read path rests on the kit's
+access time, and the only layout lever on it is more clock advance for that
+memory, which would eat into the hold of its inputs. Hold is the closer margin:
+the worst is +0.073 ns at the decimated basis memory's data inputs, which the
+clock advance trades against the read paths, so neither can be bought from the
+other.
+
+What S4 does not cover: the SRAMs are the kit's black boxes in DRC and LVS, and
+their timing rests on the kit's Liberty views. DRC ran without the density
+rules. IR drop is static, with the supplies ideal at every TopMetal1 strap of
+the block (28 for each net). Power comes from the workload run without cell
+delays, so glitch power is left out. Five mutants survive the sign-off draw
+(25, 97, 101, 107, 112); the white-box checks catch three of them, as the
+faults check shows. The RTL check rests on 64 random runs of 20,000 cycles for
+303 compare points in the multipliers, squarers and power sums, which the
+equivalence run proves.
