@@ -44,5 +44,5 @@ P4    a6776ea    sign-off without DRC, LVS, RTL, bench, R4    20 pass, goals not
 F1    1c69e5c    sign-off faults check, R4                    pass, 8 of 8 faults caught; signoff_runs.rst
 V2    1c69e5c    hand-off views of R4, views check            pass after a one-sided tolerance; views.rst
 S4    1c69e5c    make signoff --record in a clean checkout    SIGNOFF PASS, 30 pass, 63 min; signoff_runs.rst
-S5    1c69e5c    sign-off --release on the layout of S4       RESULT_S5; signoff_runs.rst
+S5    2917382    sign-off --release on the layout of S4       SIGNOFF PASS, 31 pass, 20 min; signoff_runs.rst
 ===== ========== ============================================ ====================================================

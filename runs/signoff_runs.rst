@@ -283,3 +283,25 @@ delays, so glitch power is left out. Five mutants survive the sign-off draw
 faults check shows. The RTL check rests on 64 random runs of 20,000 cycles for
 303 compare points in the multipliers, squarers and power sums, which the
 equivalence run proves.
+
+Run S5: the release run
+-----------------------
+
+``signoff run signoff/pimd.toml --release`` in the clone of run S4, on its
+build, with ``runs/signoff.csv`` as S4 recorded it (commit 2917382 holds the
+same file). The release bars allow nothing open, and no row stands in a
+pending list. It took 1,208 s and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1084 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  faults       8 of 8 items passed, 114 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pimd: 31 passed; not applicable: frozen, rebuilt, levels
+
+A release of over 10,000 cells runs the kit's main DRC rules (590) without the
+extra ones. The extra rules ran in S4 (862 rules in all) on the same GDS and
+found nothing. Every figure of the record lies within 2% of S4's, as it must
+on the same layout.
