@@ -183,6 +183,7 @@ LEFS = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(AD
 # ---------------------------------------------------------------------------
 
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: clean clean-flow
 clean: clean-flow clean-views
