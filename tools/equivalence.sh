@@ -29,7 +29,7 @@ for lib in $LIB_FILES; do
     libs+=("$(realpath "$lib")")
 done
 mapfile -t rtl < <(cd "$root" && python3 -c \
-    'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+    'import json, os; [print(f) for f in json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]]')
 
 start=$(date +%s)
 
