@@ -22,7 +22,7 @@ if [[ -n $netlist ]]; then
     design=("$(realpath "$netlist")")
 else
     mapfile -t design < <(cd "$root" && python3 -c \
-        'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+        'import json, os; [print(f) for f in json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]]')
     design=("${design[@]/#/$root/}")
 fi
 
@@ -36,7 +36,7 @@ fi
     echo "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     echo "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
     printf '%s\n' "${design[@]}"
-    echo "$root/tests/four_state/four_state_tb.sv"
+    echo "${FOUR_STATE_TB:-$root/tests/four_state/four_state_tb.sv}"
 } > "$out_dir/files.f"
 
 start=$(date +%s)

@@ -10,5 +10,145 @@ eco = "build/eco"
 
 [files]
 synth = "$eco/synth/pimd.v"
-def = "$eco/results/6_final.def"
-gds = "$eco/results/6_final.gds"
+def = "$eco/flow/results/ihp-sg13g2/pimd/base/6_final.def"
+gds = "$eco/flow/results/ihp-sg13g2/pimd/base/6_final.gds"
+
+# The ECO starts from the routed 1.0 database. Only its new cells (eco_* and
+# three flops) and the 1.0 gates of the changed registers' old cones, which it
+# removed, may differ in placement and clock tree. The list below the flops is
+# the ECO's own record of what it removed (reports/frozen_except.txt of the
+# ECO's flow folder); make eco-checks compares the two.
+[frozen]
+start = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is an ECO: new cells are the patch's cones, repair buffers and three new scan flops; removed cells are the 1.0 gates of the old cones of the 38 changed registers, which drive nothing after the change"
+except = [
+    "eco_*",
+    "u_core.answer_irq_enable_q$_DFFE_PN0P_",
+    "u_core.done_enable$_DFF_PN1_",
+    "u_core.irq_done$_DFF_PN0_",
+    "_34484_",
+    "_34552_",
+    "_34553_",
+    "_34554_",
+    "_34555_",
+    "_34556_",
+    "_34557_",
+    "_34558_",
+    "_34559_",
+    "_34560_",
+    "_34561_",
+    "_34562_",
+    "_34563_",
+    "_34564_",
+    "_34565_",
+    "_35093_",
+    "_35094_",
+    "_35095_",
+    "_35096_",
+    "_35097_",
+    "_35098_",
+    "_35099_",
+    "_35100_",
+    "_35101_",
+    "_35102_",
+    "_35103_",
+    "_35106_",
+    "_35107_",
+    "_35108_",
+    "_35109_",
+    "_35110_",
+    "_35580_",
+    "_35582_",
+    "_35583_",
+    "_35584_",
+    "_35585_",
+    "_39267_",
+    "_39268_",
+    "_39270_",
+    "_39271_",
+    "_39272_",
+    "_39273_",
+    "_46610_",
+    "_46611_",
+    "_46612_",
+    "_46613_",
+    "_46615_",
+    "_46616_",
+    "_46617_",
+    "_46618_",
+    "_46619_",
+    "_46620_",
+    "_46621_",
+    "_46622_",
+    "_46623_",
+    "_46624_",
+    "_46625_",
+    "_46626_",
+    "_46627_",
+    "_46628_",
+    "_46629_",
+    "_46630_",
+    "_52678_",
+    "_52679_",
+    "_52680_",
+    "_52681_",
+    "_52682_",
+    "_52683_",
+    "_52684_",
+    "_52685_",
+    "_52686_",
+    "_52687_",
+    "_52688_",
+    "_52689_",
+    "_52690_",
+    "_52691_",
+    "_52692_",
+    "_52693_",
+    "_52694_",
+    "_52695_",
+    "_52696_",
+    "_65744_",
+    "_65745_",
+    "_65746_",
+    "_65747_",
+    "_65748_",
+    "_65749_",
+    "_66515_",
+    "_66516_",
+    "_66517_",
+    "_66518_",
+    "_66520_",
+    "_66521_",
+    "_66522_",
+    "_66524_",
+    "_66529_",
+    "_66530_",
+    "_66858_",
+    "_66859_",
+    "_66860_",
+    "_66861_",
+    "_66862_",
+    "_66881_",
+    "_66882_",
+    "_66883_",
+    "_66884_",
+    "_66885_",
+    "_66886_",
+    "_66887_",
+    "_66888_",
+    "rebuffer11811",
+    "rebuffer11813",
+    "rebuffer12378",
+    "rebuffer12434",
+    "rebuffer12838",
+    "rebuffer12846",
+    "rebuffer6459",
+    "rebuffer8990",
+    "rebuffer8993",
+    "rebuffer8994",
+    "rebuffer8996",
+    "rebuffer8997",
+    "rebuffer8998",
+    "remap14036"
+]
