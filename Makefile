@@ -15,7 +15,7 @@ UNIT_BENCHES := wrappers candidate_file apb_regs lane_array capture peak_unit su
 CASES := $(notdir $(wildcard tests/cases/*))
 CI_BUILD := build/ci
 
-.PHONY: ci model-test cases-check unit-test core-test bench-signoff
+.PHONY: ci model-test cases-check unit-test core-test bench-signoff eco-bench-signoff
 
 # The test command: every step below and the flow's checks, with a summary line
 ci:
@@ -48,6 +48,10 @@ core-test:
 
 bench-signoff:
 	signoff run signoff/pimd.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff
+
+# Release 1.1: the patched RTL and testbench
+eco-bench-signoff: eco-src
+	signoff run signoff/pimd_eco.toml --only lock,design,bench --out $(CI_BUILD)/eco_signoff
 
 # ---------------------------------------------------------------------------
 # Layout flow: synthesis, floorplan, placement, clock tree, routing and GDS
@@ -146,13 +150,15 @@ report-timing: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl flow/clock_report.
 # Worst endpoints and port groups of the routed block, on the parasitics of a
 # sign-off run: make report-paths SIGNOFF_OUT=build/signoff/pimd
 SIGNOFF_OUT ?= build/signoff/pimd
-report-paths: $(RESULTS)/6_final.odb scripts/worst_paths.tcl
+PATHS_DB ?= $(RESULTS)/6_final.odb
+PATHS_DIR ?= $(FLOW_BUILD)/reports/paths
+report-paths: $(PATHS_DB) scripts/worst_paths.tcl
 	set -e; for mode in func shift; do for corner in slow fast; do \
 	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef); \
 	    PIMD_MODE=$$mode CORNER=$$corner STAGE_DB=$< PIMD_SDC=$(SDC) SPEF=$$spef \
-	        REPORT=$(FLOW_BUILD)/reports/paths/$${mode}_$${corner}.txt \
+	        REPORT=$(PATHS_DIR)/$${mode}_$${corner}.txt \
 	        $(LAYOUT) scripts/worst_paths.tcl > /dev/null; \
-	    cat $(FLOW_BUILD)/reports/paths/$${mode}_$${corner}.txt; echo; \
+	    cat $(PATHS_DIR)/$${mode}_$${corner}.txt; echo; \
 	done; done
 
 # Floorplan and scan targets on the placed design
@@ -195,8 +201,9 @@ clean-flow:
 # Whole sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 
-# The project's own checks run on the routed layout first, then the sign-off
-# command on every check; both must pass.
+# Release 1.0 and then the release 1.1 ECO: for each, the project's own checks
+# run on the routed layout first, then the sign-off command on every check; all
+# must pass.
 .PHONY: signoff
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
@@ -206,3 +213,7 @@ signoff: layout views
 	$(MAKE) check-views
 	signoff run signoff/pimd.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd
 	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd
+	$(MAKE) eco-check-floorplan eco-checks eco-check-views check-abstract
+	signoff run signoff/pimd_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd_eco
+	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd_eco PATHS_DB=$(ECO_RESULTS)/6_final.odb \
+	    PATHS_DIR=$(ECO_WORK)/reports/paths

@@ -7,6 +7,10 @@ on clk_core, an APB3 slave on pclk, and a level interrupt. This document gives
 what is seen at them, for the integrator and for the testbench. The arithmetic
 behind every result is in the Pterosaur-PIMD specification, section Arithmetic.
 
+This is release 1.1. It adds an interrupt enable (IRQ_ENABLE) and reads version
+2 in the ID. Everything else, the ports, pins and outline included, is as in
+release 1.0. Changes from 1.0, at the end, lists the differences.
+
 
 Ports
 =====
@@ -160,7 +164,8 @@ A transfer completes with apb_pslverr high, and has no effect, in these cases:
 
 apb_prdata has no meaning in a transfer that ends in an error. Writes to CTRL
 and IRQ with no bit set complete without error and have no effect. Reserved bits
-read as 0, and writes to them are ignored.
+read as 0, and writes to them are ignored. A write to IRQ_ENABLE always sets
+DONE_ENABLE to its bit 0.
 
 
 Register map
@@ -179,7 +184,7 @@ Register map
      - ID
      - R
      - local
-     - 0x504901NN
+     - 0x504902NN
    * - 0x004
      - CTRL
      - W, reads 0
@@ -205,6 +210,11 @@ Register map
      - R
      - core
      -
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - core
+     - 0x00000001
    * - 0x020
      - COARSE_THRESHOLD
      - RW
@@ -261,7 +271,7 @@ Register map
      - core
      - 0x00000000
 
-NN in the ID value is LANES, so the default of two lanes reads 0x50490102. Every
+NN in the ID value is LANES, so the default of two lanes reads 0x50490202. Every
 other address is unmapped.
 
 Identification and control
@@ -279,7 +289,7 @@ Identification and control
      - 0x5049
    * -
      - [15:8]
-     - version, 0x01
+     - version, 0x02
    * -
      - [7:0]
      - LANES
@@ -316,7 +326,11 @@ Identification and control
      - coarse hits, 0 to 128
    * - IRQ
      - [0]
-     - done pending, the value of irq_done, cleared by writing 1
+     - done pending, cleared by writing 1. It reads the pending bit whatever
+       DONE_ENABLE holds
+   * - IRQ_ENABLE
+     - [0]
+     - DONE_ENABLE. irq_done is the done-pending bit AND DONE_ENABLE
    * - COARSE_CYCLES
      - [15:0]
      - clk_core cycles spent in COARSE by the last coarse pass
@@ -502,9 +516,18 @@ for good) waits until ABORT.
 Interrupt
 =========
 
-irq_done is a level from a clk_core register. It is set on entering DONE and
-cleared by writing 1 to IRQ bit 0, by START, RERUN and ABORT, and by a core
-reset. A presetn reset does not touch it. IRQ bit 0 reads its value.
+The done-pending bit is set on entering DONE and cleared by writing 1 to IRQ bit
+0, by START, RERUN and ABORT, and by a core reset. IRQ bit 0 reads it. DONE_ENABLE
+(IRQ_ENABLE bit 0) masks it at the port: irq_done is the pending bit AND
+DONE_ENABLE, as a level from a clk_core register. It follows both on the same
+clk_core edge, so a write of 0 to IRQ_ENABLE drops irq_done at once and leaves
+the pending bit set, and a write of 1 raises irq_done if the pending bit is set.
+Software that polls IRQ can keep irq_done low with DONE_ENABLE at 0.
+
+DONE_ENABLE is a core register like IRQ. A core reset sets it to 1, and a
+presetn reset leaves it as it is. An access to IRQ_ENABLE while the core is in
+reset, and for two pclk cycles after, completes with PSLVERR and no effect, as
+for every core address.
 
 
 Reset of one domain
@@ -519,7 +542,8 @@ Reset of one domain
    * - rst_core_n alone
      - The measurement stops and the sequencer returns to IDLE. Core requests in
        flight are dropped. STATUS, IRQ, COARSE_CYCLES, the sources, the candidate
-       file and the snapshot return to 0, and irq_done falls at once. The memories
+       file and the snapshot return to 0, IRQ_ENABLE returns to 1, and irq_done
+       falls at once. The memories
        keep their contents and can be read in IDLE, but RERUN is refused until a
        new capture completes. The register file keeps its contents. While the
        core is in reset, and for two pclk cycles after rst_core_n rises, every
@@ -530,8 +554,8 @@ Reset of one domain
        dropped. apb_pready is low while presetn is low and until the pclk reset
        synchronizer releases, two pclk edges after presetn rises. A transfer in
        that time waits and then completes normally. The core finishes a running
-       measurement with the settings it copied at START or RERUN, irq_done is
-       unchanged, and the results can be read after the release.
+       measurement with the settings it copied at START or RERUN, irq_done and
+       IRQ_ENABLE are unchanged, and the results can be read after the release.
    * - cap_valid while the core is in reset or not armed
      - ignored
 
@@ -614,7 +638,15 @@ requests can meet on one address or resource.
      - ABORT wins. The block goes to IDLE and irq_done stays low.
    * - IRQ
      - a clearing write and the entry into DONE on one clk_core edge
-     - The entry wins and irq_done stays set.
+     - The entry wins and the pending bit stays set.
+   * - IRQ_ENABLE
+     - a write and the entry into DONE on one clk_core edge
+     - Both take effect. The pending bit is set, and irq_done follows the value
+       written on that edge.
+   * - IRQ_ENABLE
+     - a write and an IRQ clear on one clk_core edge
+     - Never meet. The core takes one register access at a time, so the two
+       writes act on different edges, each in the order the transfers came.
    * - capture bus
      - cap_valid outside CAPTURE, cap_trigger outside ARMED
      - Ignored.

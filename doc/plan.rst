@@ -62,7 +62,8 @@ strong one, whose sidelobes would otherwise mask it.
 **Report.** The search ends after eight sources, when no live entry is left, when
 the strongest result of a round is at or below the fine threshold, or after a
 source that lies below the energy floor and so cannot be subtracted. The
-sequencer then enters DONE and raises irq_done. Software reads the sources, and
+sequencer then enters DONE and raises irq_done, unless software has masked it in
+IRQ_ENABLE. Software reads the sources, and
 if it wants them, the candidates, the coarse list and the memories.
 
 RERUN repeats the search on the stored capture, usually with new settings. It
@@ -328,7 +329,7 @@ Sequencer
      - DONE if the search is over, else FINE
    * - 6
      - DONE
-     - results readable, irq_done set on entry
+     - results readable, the done-pending bit set on entry
      - ARMED on START, RESTORE on RERUN
    * - 7
      - RESTORE
@@ -362,6 +363,12 @@ constraints bound its wires to one clk_core period to keep it that way.
 
 The settings cross the same way. They stay stable while a CTRL write is pending,
 and the core copies them when it accepts START or RERUN.
+
+The done interrupt has two core registers. The sequencer's flop ``irq_done``
+holds the done-pending bit, which IRQ reads, and keeps its release 1.0 name and
+logic. The core holds DONE_ENABLE and the port's flop, which it loads with the
+AND of the pending bit's next value and DONE_ENABLE's next value, so that the
+port equals the AND of the two registers in every cycle.
 
 SRAM wrappers and cell wrappers
 -------------------------------
@@ -913,7 +920,8 @@ cells' is at -40 C, and the kit offers no closer pair.
      - 10.4 ns from the clock
    * - irq_done
      - 8.138 - 3.7 (output delay) - 0.244
-     - 4.2 ns from the clock, through its register
+     - 4.2 ns from the clock, through its register (the core's flop from
+       release 1.1)
 
 One register-to-register stage holds one 12x12 multiplier, one 32-bit adder, the
 16-way multiplexer of a read port or the sorted insert. The SRAM read data goes
@@ -1229,3 +1237,50 @@ The RTL is frozen at commit 4194d73. From then on every change to rtl/ carries
 its reason (a sign-off report, a review case or a failing test) in its commit
 message and in a run record in runs/. The outline is fixed at the same point,
 from the utilization measured on the frozen netlist (see runs/).
+
+
+Release 1.1
+===========
+
+Release 1.0 was signed off from the frozen RTL and handed to chip integration.
+Release 1.1 adds the interrupt enable and ID version 2 that integration asked
+for, as given in Pterosaur-PIMD interface, section Changes from 1.0. It is made
+as an ECO on the routed 1.0 database, so the ports, pins, outline and every
+placed 1.0 cell stay where they are, and the chip's floorplan and the 1.0
+abstract need no change.
+
+The sources of 1.0 are not edited. The RTL change, the testbench change and the
+four-state check's change are patches in eco/, which make applies to a copy of
+the sources in build/eco/src. ``make layout`` still rebuilds the 1.0 database,
+and signoff/pimd.toml still signs it off, while signoff/pimd_eco.toml signs off
+1.1 with the same locked limits.
+
+The RTL change keeps every 1.0 register that it can. The pending bit stays in the
+sequencer's flop ``irq_done`` with its 1.0 logic, and the sequencer gives its
+next value to the core. The core gets three new flops: DONE_ENABLE, the port's
+irq_done and the read select of IRQ_ENABLE. The APB block forwards 0x018 to the
+core, and its ID reads version 2.
+
+The ECO runs in four steps:
+
+1. Both RTL versions are elaborated to generic gates without optimization, and
+   every register whose next state differs in structure is listed
+   (eco/changed_registers.py). The change touches 38 registers of the 1.0
+   netlist and the irq_done port, and adds three.
+2. The patched RTL is synthesized with 1.0's script and constraints. The new
+   netlist's fan-in cone of each listed register is copied back to nets the 1.0
+   database already has: register outputs, ports, macro pins, the next states
+   of unchanged registers and gates with the same structure (eco/cones.py).
+   Synthesis restructures logic far from the change, so the cones are cut at
+   these nets rather than compared gate by gate.
+3. A layout script on 1.0's final database (eco/eco.tcl) adds the cones, moves
+   the listed registers' D pins and the irq_done port's buffer to them, and
+   removes the gates that then drive nothing. New cells start at the centre of
+   the 1.0 cells they connect to and are legalized with every 1.0 cell locked.
+   Clock, reset and scan enable come from the nearest branch of their trees, and
+   a full clock leaf gets a twin buffer on the same parent net. Each new flop
+   joins the shortest scan chain. Repair touches only the new cells and nets,
+   and only the nets with a new or cut pin are routed again.
+4. The layout flow's final report and GDS steps run on the result, as for 1.0.
+
+runs/eco.rst gives the sizes, the derived targets and the results.

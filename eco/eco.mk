@@ -113,8 +113,14 @@ eco-check-except: $(ECO_RESULTS)/6_1_fill.odb
 	    + " ".join(sorted(set(listed) ^ set(made))[:10]))'
 	@echo "frozen exceptions match the ECO record"
 
-eco-check-floorplan: $(ECO_RESULTS)/6_final.def
+# The floorplan check reads placement, so it gets the routed database's DEF
+# without signal wires, as 1.0's check reads the placed stage.
+eco-check-floorplan: $(ECO_RESULTS)/6_placed.def
 	PLACED_DEF=$< LEF_FILES="$(LEFS)" $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+$(ECO_RESULTS)/6_placed.def: $(ECO_RESULTS)/6_final.odb eco/write_placed_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ $(LAYOUT) eco/write_placed_def.tcl > $(ECO_WORK)/logs/6_placed.log 2>&1 \
+	    || { tail -n 20 $(ECO_WORK)/logs/6_placed.log; exit 1; }
 
 # Hand-off views of release 1.1
 # The same views as 1.0's, from the ECO's routed database, built by a second

@@ -303,7 +303,7 @@ proc register_leaf {net} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} {
             return 0
         }
         if {[string match sg13g2_sdf* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -324,53 +324,62 @@ foreach inst $added {
         continue
     }
     lassign [$inst getLocation] x y
-    set best NULL
-    set best_distance 0
+    set leaves {}
     foreach net [tree_nets [$clock_pin getNet]] {
         if {![register_leaf $net]} {
             continue
         }
+        set nearest -1
         foreach load [$net getITerms] {
-            if {![$load isInputSignal]} {
+            if {![$load isInputSignal] || [$load getInst] eq $inst} {
                 continue
             }
             lassign [[$load getInst] getLocation] lx ly
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
             }
         }
-    }
-    if {$best eq "NULL"} {
-        error "no clock leaf for [$inst getName]"
+        lappend leaves [list $nearest $net]
     }
     $clock_pin disconnect
-    if {[input_count $best] < $max_fanout} {
-        $clock_pin connect $best
-        continue
-    }
-    set leaf_driver NULL
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf_driver [$iterm getInst]
+    set done 0
+    foreach entry [lsort -integer -index 0 $leaves] {
+        set leaf [lindex $entry 1]
+        if {[input_count $leaf] < $max_fanout} {
+            $clock_pin connect $leaf
+            note "clock: [$inst getName] on leaf [$leaf getName]"
+            set done 1
+            break
         }
+        set leaf_driver NULL
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf_driver [$iterm getInst]
+            }
+        }
+        set parent [[$leaf_driver findITerm A] getNet]
+        if {[input_count $parent] >= $max_fanout} {
+            continue
+        }
+        set name eco_clock_leaf_$clock_buffers
+        set twin [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+        [$twin findITerm A] connect $parent
+        set twin_net [odb::dbNet_create $block ${name}_clock]
+        $twin_net setSigType CLOCK
+        [$twin findITerm X] connect $twin_net
+        $clock_pin connect $twin_net
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        lappend added $twin
+        incr clock_buffers
+        note "clock: [$inst getName] on $name, a twin of [$leaf_driver getName]"
+        set done 1
+        break
     }
-    set parent [[$leaf_driver findITerm A] getNet]
-    if {[input_count $parent] >= $max_fanout} {
-        error "clock leaf [$best getName] and its parent [$parent getName] are full"
+    if {!$done} {
+        error "no clock leaf or parent with room for [$inst getName]"
     }
-    set name eco_clock_leaf_$clock_buffers
-    set twin [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-    [$twin findITerm A] connect $parent
-    set leaf [odb::dbNet_create $block $name]
-    $leaf setSigType CLOCK
-    [$twin findITerm X] connect $leaf
-    $clock_pin connect $leaf
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    lappend added $twin
-    incr clock_buffers
 }
 note "$clock_buffers clock leaf buffers added"
 
@@ -425,8 +434,8 @@ foreach inst $added {
 note "$moved_pins new pins moved to a nearer branch of their net's buffer tree"
 
 # Scan
-# Each new flop goes into the chain after the nearest clk_core flop whose
-# output feeds exactly one more clk_core flop's scan input, between the two.
+# Each new flop goes into the shortest chain, after its nearest clk_core flop
+# whose output feeds exactly one more clk_core flop's scan input.
 proc clock_port {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -450,6 +459,63 @@ proc clock_port {iterm} {
         }
     }
     return ""
+}
+
+# Scan chain, traced from its scan input through buffers, inverters and hold
+# delay cells: its flops in order and the number of lockup latches
+proc scan_chain {chain} {
+    global block
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set latches 0
+    set seen {}
+    while {1} {
+        set next {}
+        set nets [list $net]
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[[$iterm getInst] getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
+                    lappend next $iterm
+                } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
+                    set out [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+                    if {[$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $next] > 1} {
+            error "scan chain $chain branches after [[lindex $flops end] getName]"
+        }
+        if {[llength $next] == 0 || [dict exists $seen [[lindex $next 0] getInst]]} {
+            break
+        }
+        set inst [[lindex $next 0] getInst]
+        dict set seen $inst 1
+        if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+            incr latches
+        } else {
+            lappend flops $inst
+        }
+        set net [[$inst findITerm Q] getNet]
+    }
+    return [list $flops $latches]
+}
+
+# Chains, so that each new flop joins the shortest
+set chain_of {}
+set chain_length {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set flops [lindex [scan_chain $chain] 0]
+    foreach flop $flops {
+        dict set chain_of $flop $chain
+    }
+    dict set chain_length $chain [llength $flops]
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -485,7 +551,13 @@ foreach inst $added {
     }
     [$inst findITerm SCE] connect $best
 
-    # Chain position
+    # Chain position, in the shortest chain
+    set shortest 0
+    dict for {chain length} $chain_length {
+        if {$length < [dict get $chain_length $shortest]} {
+            set shortest $chain
+        }
+    }
     set domain [clock_port [$inst findITerm CLK]]
     set choice {}
     set choice_distance 0
@@ -494,6 +566,9 @@ foreach inst $added {
             continue
         }
         if {[string match *sync* [$other getName]] || [lsearch -exact $added $other] >= 0} {
+            continue
+        }
+        if {![dict exists $chain_of $other] || [dict get $chain_of $other] != $shortest} {
             continue
         }
         lassign [$other getLocation] ox oy
@@ -527,8 +602,10 @@ foreach inst $added {
     [$follower findITerm SCD] disconnect
     [$inst findITerm SCD] connect [[$previous findITerm Q] getNet]
     [$follower findITerm SCD] connect [output_net $inst Q]
+    dict set chain_of $inst $shortest
+    dict incr chain_length $shortest
     lappend stitched [list [$inst getName] [$previous getName] [$follower getName]]
-    note "scan: [$inst getName] between [$previous getName] and [$follower getName]"
+    note "scan: [$inst getName] in chain $shortest between [$previous getName] and [$follower getName]"
 }
 
 # Legal places
@@ -667,53 +744,12 @@ foreach inst [$block getInsts] {
 }
 note "[llength $new_cells] cells added in all, [llength $removed] removed"
 
-# Scan chains as they now stand, traced from each scan input
+# Scan chains as they now stand
 set report {}
 for {set chain 0} {$chain < 4} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flops 0
-    set latches 0
-    set last NULL
-    set seen {}
-    while {1} {
-        # The next scan input, through buffers and hold delay cells
-        set next {}
-        set nets [list $net]
-        for {set index 0} {$index < [llength $nets]} {incr index} {
-            foreach iterm [[lindex $nets $index] getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set master [[[$iterm getInst] getMaster] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
-                    lappend next $iterm
-                } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
-                    set out [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
-                    if {[$out getNet] ne "NULL"} {
-                        lappend nets [$out getNet]
-                    }
-                }
-            }
-        }
-        if {[llength $next] > 1} {
-            error "scan chain $chain branches after [$last getName]"
-        }
-        if {[llength $next] == 0 || [dict exists $seen [[lindex $next 0] getInst]]} {
-            break
-        }
-        set next [lindex $next 0]
-        set inst [$next getInst]
-        dict set seen $inst 1
-        if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
-            incr latches
-        } else {
-            incr flops
-            set last $inst
-        }
-        set net [[$inst findITerm Q] getNet]
-    }
-    lappend report [format "chain %d: %d flops, %d lockup latches, ends on %s" $chain $flops $latches [$last getName]]
+    lassign [scan_chain $chain] flops latches
+    lappend report [format "chain %d: %d flops, %d lockup latches, ends on %s" \
+        $chain [llength $flops] $latches [[lindex $flops end] getName]]
 }
 set file [open $::env(ECO_OUT_DIR)/scan_chains.txt w]
 puts $file [join $report \n]
@@ -734,11 +770,11 @@ foreach entry $removed {
 puts $file "rerouted nets: [dict size $rerouted]"
 close $file
 
-# The frozen check's exceptions: new flops and removed cells by name
+# The frozen check's exceptions: new cells on the clock tree (flops and leaf
+# buffers) and removed cells, by name
 set file [open $::env(ECO_OUT_DIR)/frozen_except.txt w]
-puts $file "eco_*"
 foreach inst $new_cells {
-    if {![string match eco_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match eco_clock_leaf_* [$inst getName]]} {
         puts $file [$inst getName]
     }
 }

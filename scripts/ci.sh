@@ -27,6 +27,7 @@ step cases          make cases-check
 step unit-benches   make unit-test
 step engine-bench   make core-test
 step signoff-bench  make bench-signoff
+step eco-bench      make eco-bench-signoff
 step whitebox       make check-whitebox
 step flow           make flow-ci
 step own-checks     make checks

@@ -13,20 +13,47 @@ synth = "$eco/synth/pimd.v"
 def = "$eco/flow/results/ihp-sg13g2/pimd/base/6_final.def"
 gds = "$eco/flow/results/ihp-sg13g2/pimd/base/6_final.gds"
 
-# The ECO starts from the routed 1.0 database. Only its new cells (eco_* and
-# three flops) and the 1.0 gates of the changed registers' old cones, which it
-# removed, may differ in placement and clock tree. The list below the flops is
-# the ECO's own record of what it removed (reports/frozen_except.txt of the
-# ECO's flow folder); make eco-checks compares the two.
+# Size of the ECO, from the patch before the run (runs/eco.rst): 189 patch
+# cells, 119 1.0 netlist gates left without a load, 473 nets touched
+[[goal]]
+figure = "cells_added"
+max = 378
+
+[[goal]]
+figure = "cells_removed"
+max = 149
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 946
+
+# The 1.1 abstract is 1.0's, so a moved pin fails the abstract check.
+[[fault]]
+name = "abstract_moved_pin"
+build = "python3 tests/faults/move_pin.py build/views_1_1/pimd.lef"
+command = "make check-abstract"
+says = "ABSTRACT DIFFERS: pin apb_paddr[0]: shapes"
+needs = ["build/views/pimd.lef", "build/views_1_1/pimd.lef"]
+
+# The ECO starts from the routed 1.0 database. Cells may be added, but no 1.0
+# cell may move. The three new flops and their two leaf buffers join the clock
+# tree, and the 1.0 gates of the changed registers' old cones are removed. The
+# list is the ECO's own record (reports/frozen_except.txt of the ECO's flow
+# folder), and make eco-checks compares the two.
 [frozen]
 start = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO: new cells are the patch's cones, repair buffers and three new scan flops; removed cells are the 1.0 gates of the old cones of the 38 changed registers, which drive nothing after the change"
+reason = "release 1.1 is an ECO: its three new scan flops and two leaf buffers join the clock tree, and the 1.0 gates of the old cones of the 38 changed registers, which drive nothing after the change, are removed"
 except = [
-    "eco_*",
     "u_core.answer_irq_enable_q$_DFFE_PN0P_",
     "u_core.done_enable$_DFF_PN1_",
     "u_core.irq_done$_DFF_PN0_",
+    "eco_clock_leaf_0",
+    "eco_clock_leaf_1",
     "_34484_",
     "_34552_",
     "_34553_",
