@@ -1167,3 +1167,35 @@ Not checked
   crossings. The equivalence check of P4 compares the netlists with scan_en and
   test_mode at 0 and leaves out scan_out, so the scan paths rest on the scan
   shift simulation.
+
+
+Changes from 1.0
+================
+
+Release 1.1 differs from release 1.0 in these points only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - 0x018
+     - unmapped, PSLVERR
+     - IRQ_ENABLE, a core register, reset value 0x00000001
+   * - irq_done
+     - the done-pending bit
+     - the done-pending bit AND DONE_ENABLE, still from a clk_core register
+   * - IRQ bit 0
+     - the done-pending bit, equal to irq_done
+     - the done-pending bit, whatever DONE_ENABLE holds
+   * - ID
+     - 0x504901NN
+     - 0x504902NN
+
+With DONE_ENABLE at its reset value of 1, software written for 1.0 sees no
+difference but the ID. The ports, the pins and their order, the outline, the
+supply straps and keep-outs, and the abstract are those of 1.0, and every 1.0
+cell keeps its place. The hand-off views of 1.1 are built by ``make views``
+beside those of 1.0 and have the same names.
