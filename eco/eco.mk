@@ -128,7 +128,7 @@ $(ECO_RESULTS)/6_placed.def: $(ECO_RESULTS)/6_final.odb eco/write_placed_def.tcl
 ECO_VIEWS := build/views_1_1
 ECO_VIEWS_SETTINGS = VIEWS=$(ECO_VIEWS) VIEWS_STAGE=$(CURDIR)/$(ECO_RESULTS)/6_final ECO_VIEWS_ONLY=1
 
-.PHONY: eco-views eco-check-views check-abstract
+.PHONY: eco-views eco-check-views check-abstract eco-image
 ifndef ECO_VIEWS_ONLY
 views: eco-views
 endif
@@ -142,3 +142,12 @@ eco-check-views: eco-views
 # The 1.1 abstract has 1.0's size and pins, so the chip needs no change.
 check-abstract:
 	python3 scripts/check_abstract.py $(VIEWS)/pimd.lef $(ECO_VIEWS)/pimd.lef
+
+# Picture of the 1.1 layout, with the ECO's new cells marked
+eco-image: $(ECO_WORK)/pimd.png
+
+$(ECO_WORK)/pimd.png: $(ECO_RESULTS)/6_final.odb flow/image.py
+	sed -n '/^added:/,/^removed:/p' $(ECO_WORK)/reports/eco_cells.txt | awk 'NF == 2 {print $$1}' \
+	    > $(ECO_WORK)/reports/eco_cell_names.txt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LEF_FILES="$(LEFS)" IMAGE=$@ \
+	    IMAGE_MARKED=$(ECO_WORK)/reports/eco_cell_names.txt $(KLAYOUT) -z -nc -rx -r flow/image.py

@@ -254,8 +254,16 @@ def rect_px(box):
     return pya.QRectF(left, top, right - left, bottom - top)
 
 
+# Cells named in IMAGE_MARKED (a file, one name a line) are marked on top, as
+# the release 1.1 picture does with the ECO's new cells.
+MARK = ("ECO cells of release 1.1", "#000000")
+marked = []
+if os.environ.get("IMAGE_MARKED"):
+    with open(os.environ["IMAGE_MARKED"]) as file:
+        marked = [line.strip() for line in file if line.strip() in cells]
+
 # Legend columns as many as fit, each as wide as its widest entry
-legend_entries = [(label, colour) for prefix, label, colour in UNITS] + [OTHER]
+legend_entries = [(label, colour) for prefix, label, colour in UNITS] + [OTHER] + ([MARK] if marked else [])
 swatch = 12
 for columns in range(len(legend_entries), 0, -1):
     widths = [max(metrics.horizontalAdvance(label) + swatch + 24
@@ -324,6 +332,11 @@ for name in srams:
         painter.setFont(make_font(11))
         lower = pya.QRectF(rect.left, rect.center().y + 2, rect.width, 14)
         painter.drawText(lower, CENTRED, "SRAM " + shape.group(0))
+
+
+for name in marked:
+    centre = rect_px(cells[name]["box"]).center()
+    painter.fillRect(pya.QRectF(centre.x - 1.5, centre.y - 1.5, 3, 3), pya.QColor(MARK[1]))
 
 
 # Pin groups
