@@ -131,6 +131,10 @@ The chains were 1,634, 1,633, 1,633 and 1,633 flops in 1.0 and are 1,634 each.
      - +0.073 ns
      - +0.073 ns
      - 0
+   * - irq_done port, setup (slow) and hold (fast)
+     - +2.688, +0.358 ns
+     - +2.687, +0.353 ns (P6)
+     - 0
    * - clock skew, port skew
      - 0.233, --
      - 0.233, 0.102 ns
@@ -139,6 +143,10 @@ The chains were 1,634, 1,633, 1,633 and 1,633 flops in 1.0 and are 1,634 each.
      - 1,634, 1,633, 1,633, 1,633
      - 1,634 each
      - differ by 2 at most
+
+The irq_done port now starts at the core's new flop, which sits on a twin of a
+clock leaf (eco_clock_leaf_1); its slacks are those of ``make report-paths``
+on the parasitics of P6, against S4's for 1.0.
 
 P5 is ``signoff run signoff/pimd_eco.toml --only slack,electrical,clocks,frozen,goals``
 on X4: frozen, electrical, slack and clocks passed; the goals could not be

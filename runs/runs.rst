@@ -24,7 +24,11 @@ R2    053d052    GDS                   +1.257  0       +0.069 217      0     803
 R3    053d052    GDS                   +1.265  0       +0.082 0        0     797,013   congestion.rst
 O1    31c9b86    GDS                   +1.143  0       +0.074 2        0     798,889   outline.rst (1.5:1 die)
 R4    c1183a9    GDS                   +1.011  0       +0.072 7        0     798,512   outline.rst, register_names.rst
+X4    4b568b7    ECO on R4, GDS        +1.002  0       +0.073 --       0     --        eco.rst (release 1.1)
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
+
+X1 to X3 are the ECO's earlier layouts, described in eco.rst; X4's slacks are
+those of sign-off run P5, and its router ended with no violation.
 
 Function runs
 -------------
@@ -45,4 +49,11 @@ F1    1c69e5c    sign-off faults check, R4                    pass, 8 of 8 fault
 V2    1c69e5c    hand-off views of R4, views check            pass after a one-sided tolerance; views.rst
 S4    1c69e5c    make signoff --record in a clean checkout    SIGNOFF PASS, 30 pass, 63 min; signoff_runs.rst
 S5    2917382    sign-off --release on the layout of S4       SIGNOFF PASS, 31 pass, 20 min; signoff_runs.rst
+P5    4b568b7    1.1 sign-off: slack, electrical, clocks,     pass but goals (need the other checks); eco.rst
+                 frozen, goals on X4
+P6    4b568b7    1.1 sign-off without the function group      all pass but power and IR (the 1.0 bench's
+                 on X4                                        workload reads ID 0x50490202); signoff_runs.rst
+B2    4c2e8b1    1.1 sign-off: lock, design, bench, coverage, pass; mutants 97% / 85%, lines 99.6%;
+                 mutants, gatesim on X4                       signoff_runs.rst
+C2    74c22ad    make ci in a fresh clone                     10 passed, 0 failed, 12.5 min
 ===== ========== ============================================ ====================================================

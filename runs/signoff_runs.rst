@@ -305,3 +305,48 @@ A release of over 10,000 cells runs the kit's main DRC rules (590) without the
 extra ones. The extra rules ran in S4 (862 rules in all) on the same GDS and
 found nothing. Every figure of the record lies within 2% of S4's, as it must
 on the same layout.
+
+Release 1.1 runs
+================
+
+Run P6: the ECO layout without the function group
+-------------------------------------------------
+
+``signoff run signoff/pimd_eco.toml`` with every check but the function group
+(lock, design, bench, coverage, mutants, gatesim) and the record, on a copy of
+the ECO's build of layout X4 (commit 4b568b7, ``-D eco=build/eco_snap``). The
+testbench patch was not yet in, so the workload that power and IR drop run
+was the 1.0 bench's, which stops on the new ID:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 292 s
+   ERROR power        0 of 1 items passed, 349 s
+           error run: the workload test=workload fails on the final netlist:
+           BENCH FAIL 254.271 ns workload: ID reads 0x50490202
+   PASS  rtl          7 of 7 items passed, 777 s
+   PASS  lvs          11 of 11 items passed, 1040 s
+   PASS  drc          3 of 3 items passed, 3981 s
+   ERROR goals        5 of 6 items passed, 0 s
+           error coarse_lane_cycles: this run measured no figure bench_coarse_cycles
+   PASS  faults       1 of 1 items passed, 23 s
+   SIGNOFF FAIL pimd_eco (not signed off): 22 passed; failed: power, ir, goals
+
+The other 17 checks passed: size, placement, structure, grid, antenna,
+parasitics, electrical, slack, corners, crossings, macros, equiv, constrained,
+clocks, exceptions, sdc and routing. DRC ran the kit's extra
+rules too and found nothing. The RTL check compared 21,217 points of the ECO
+netlist with the patched RTL, 303 of them (the capture front's split
+multipliers, as in 1.0) on random cycles. The faults check caught the moved
+abstract pin. Goal cells_added (225 of at most 378), cells_removed (124 of
+149), cells_moved (0) and nets_rerouted (642 of 946) passed, with the die area.
+
+Run B2: the patched bench on the ECO layout
+-------------------------------------------
+
+``signoff run signoff/pimd_eco.toml --only lock,design,bench,coverage,mutants,gatesim``
+on the same build, with the testbench patch (commit 4c2e8b1). All six checks
+passed: the twelve bench runs in 28 s, lines 99.6% and branches 98.7% covered,
+29 of 30 mutants caught (97%) and 17 of 20 in control logic (85%), and the
+gate-level simulation of the ECO netlist in 593 s. The survivors are in
+tb/survivors.rst, section Release 1.1 draw.
