@@ -202,8 +202,11 @@ What failed on the way
 * The clock twin's net first had the twin's own name, which the netlist reader
   of the frozen check refused.
 
-Not checked here
-----------------
+Whole runs
+----------
 
-The ECO's bench, coverage, mutants and gate-level simulation run in the whole
-sign-off runs, with the patched testbench.
+Run B2 passed the patched bench, coverage, mutants and the gate-level simulation
+on X4, and run S6 (``make signoff`` in a clean checkout of commit 7ee9cf5)
+rebuilt X4 byte for byte from the committed files and signed it off with
+``signoff/pimd_eco.toml``: SIGNOFF PASS, 31 checks, goals and frozen check
+included (runs/signoff_runs.rst).

@@ -15,3 +15,19 @@ pimd,setup_slack_ns,1.00222
 pimd,synth_cells,39817
 pimd,timed_endpoints,32172
 pimd,wire_length_um,2.76837e+06
+pimd_eco,bench_coarse_cycles,49182
+pimd_eco,bench_lanes,2
+pimd_eco,cell_area_um2,799593
+pimd_eco,coarse_lane_cycles,98364
+pimd_eco,core_area_um2,2.8934e+06
+pimd_eco,die_area_um2,3.04598e+06
+pimd_eco,excepted_endpoints,5748
+pimd_eco,exceptions,10
+pimd_eco,hold_slack_ns,0.073147
+pimd_eco,max_delays_ns,8.138
+pimd_eco,period_ns,8.138
+pimd_eco,power_mw,36.3814
+pimd_eco,setup_slack_ns,1.00221
+pimd_eco,synth_cells,39762
+pimd_eco,timed_endpoints,32190
+pimd_eco,wire_length_um,2.78363e+06

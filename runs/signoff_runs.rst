@@ -350,3 +350,47 @@ passed: the twelve bench runs in 28 s, lines 99.6% and branches 98.7% covered,
 29 of 30 mutants caught (97%) and 17 of 20 in control logic (85%), and the
 gate-level simulation of the ECO netlist in 593 s. The survivors are in
 tb/survivors.rst, section Release 1.1 draw.
+
+Run S6: make signoff of both releases from a clean checkout
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 7ee9cf5, with
+an empty build folder. It built release 1.0 from the RTL to GDS, the ECO from
+the patched RTL and the 1.0 database, and the views of both, then ran 1.0's own
+checks and sign-off and 1.1's own checks and sign-off. It took 144 minutes.
+
+The 1.0 DEF and netlist are byte-identical to run R4's, and the ECO's DEF to run
+X4's (same MD5 sums). The own checks passed on both: floorplan and scan targets,
+white-box checks, four-state reset on the RTL, the synthesized and the routed
+netlist, scan shift through the four chains, the candidate file's per-port
+report, equivalence with the RTL, the views check, and for 1.1 the frozen
+exceptions against the ECO's record and the abstract check. The sign-off runs
+ended:
+
+.. code-block:: text
+
+   signoff run signoff/pimd.toml --record --out build/signoff/pimd
+   figures: bench_coarse_cycles=49182 bench_lanes=2 synth_cells=39817 ...
+     power_mw=36.343 period_ns=8.138 setup_slack_ns=1.0022 hold_slack_ns=0.072747 ...
+   SIGNOFF PASS pimd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+   signoff run signoff/pimd_eco.toml --record --out build/signoff/pimd_eco
+   PASS  frozen       7 of 7 items passed, 431 s
+   PASS  mutants      2 of 2 items passed, 708 s
+   PASS  drc          3 of 3 items passed, 3965 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 8 s
+   figures: bench_coarse_cycles=49182 bench_lanes=2 synth_cells=39762 ...
+     power_mw=36.381 period_ns=8.138 setup_slack_ns=1.0022 hold_slack_ns=0.073147 ...
+   SIGNOFF PASS pimd_eco: 31 passed; not applicable: rebuilt, levels, record
+
+The 1.0 rows of ``runs/signoff.csv`` came out as S4 wrote them, and the 1.1 rows
+are new. Release 1.1 measured 48,387 placed cells, 36.4 mW on the workload,
+0.127% static IR drop on VDD, 0.233 ns of clock skew, 97% and 85% of the
+mutants caught and 99.6% of lines and 98.7% of branches covered. The ECO's
+figures are those of P5 and P6: 225 cells added, 124 removed, none moved or
+resized, 642 nets rerouted. DRC ran the kit's extra rules on both GDS and found
+nothing. The survivors of the 1.1 draw are in tb/survivors.rst.
+
+What was not checked is as for release 1.0 (run S4), and in 1.1 the routing of
+1.0 nets that the change does not touch is not held by the frozen check.
