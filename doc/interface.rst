@@ -657,7 +657,11 @@ Integration notes
 
 The block goes into the chip as one hard macro. The figures in this section
 come from the routed layout of run R4 and from the partial sign-off run P4 on
-that layout, as each table says. The slow corner is 1.08 V and 125 C with
+that layout, as each table says. Release 1.1 (layout X4) keeps them: its
+outline, pins, straps, keep-outs and abstract are 1.0's, its clock tree is
+1.0's with two leaf buffers added, and sign-off run S6 measured the same slack
+(+1.002 ns setup, +0.073 ns hold) and IR drop (0.127%) on it. The integrator
+takes the 1.1 views from ``build/views_1_1``. The slow corner is 1.08 V and 125 C with
 maximum RC, and the fast corner is 1.32 V and -40 C with minimum RC (the SRAMs'
 fast view is at -55 C).
 

@@ -2,6 +2,77 @@
 Pterosaur-PIMD release notes
 =============================
 
+Release 1.1
+===========
+
+Release 1.1 adds an interrupt enable and a new ID version, as integration asked
+for, and changes nothing else that the chip sees. It is an ECO on the routed
+database of release 1.0, so the ports, pins, outline, supply straps and
+abstract are 1.0's and no 1.0 cell moved. ``make signoff`` in a clean
+checkout of commit 7ee9cf5 (run S6, 144 minutes) rebuilt both layouts byte for
+byte (runs R4 and X4) and ended with SIGNOFF PASS for both configurations, 31
+checks for 1.1. The release run S7 (``signoff run signoff/pimd_eco.toml
+--release``) passed on the same build with nothing open, 32 checks including the record of
+S6's figures, in 21 minutes.
+
+What changed
+------------
+
+* IRQ_ENABLE at 0x018: bit 0 DONE_ENABLE, read and write, reset value 1, a core
+  register like IRQ. irq_done is the done-pending bit AND DONE_ENABLE, still
+  from a clk_core register, and IRQ bit 0 reads the pending bit. With
+  DONE_ENABLE at 1, software for 1.0 sees only the new ID.
+* The ID reads 0x50490202 (version 2).
+* The RTL, testbench and four-state check changes are patches in ``eco/``. The
+  1.0 sources are unchanged, and ``make layout`` still rebuilds the 1.0
+  database byte for byte.
+* The ECO (runs/eco.rst) adds 225 cells (the 189 of the patch, 34 repair buffers
+  and two clock leaf buffers) and removes 124 that drive nothing after the
+  change. The three new flops are scan flops, one in each of chains 1 to 3, so
+  the four chains hold 1,634 flops each.
+* The hand-off views of 1.1 are built beside 1.0's, in ``build/views_1_1``, and
+  the 1.1 abstract equals 1.0's.
+
+Main figures
+------------
+
+================================ ========================================= =====
+figure                           release 1.1 (release 1.0)                 run
+================================ ========================================= =====
+clk_core setup slack             +1.002 ns (+1.002 ns), func, slow         S6
+hold slack                       +0.073 ns (+0.073 ns), fast               S6
+irq_done port, setup and hold    +2.687, +0.353 ns (+2.688, +0.358 ns)     P6
+power on the workload            36.4 mW (36.3 mW), typical corner         S6
+static IR drop                   0.127% of 1.2 V, VDD (0.127%)             S6
+placed cells                     48,387 (48,286)                           S6
+cells added, removed, moved      225, 124, 0                               S6
+nets rerouted                    642                                       S6
+mutants caught, all and control  97%, 85% (97%, 80%)                       S6
+coarse pass                      49,182 cycles with 2 lanes (the same)     S6
+================================ ========================================= =====
+
+Known limitations and weaknesses
+--------------------------------
+
+Those of release 1.0 below hold for 1.1, with these additions:
+
+* The patch copies whole fan-in cones back to nets that the 1.0 database
+  already has, so it is larger than a hand-made patch would be: 189 cells for
+  41 registers. Synthesis of the patched RTL restructures logic far from the
+  change, so its gates can't be matched to the 1.0 netlist one by one.
+* The frozen check holds ports, pins, pin order, outline, placement and the
+  clock tree. Routing of 1.0 nets that the change does not touch is not held:
+  the router rerouted 642 nets, within the bound of 946 set before the run.
+* The testbench's registers run checks that COARSE_CYCLES after RERUN equals the
+  first pass. A probe that started the run five pclk cycles later read 49,182
+  after RERUN and 49,181 on the first pass, on 1.0 and 1.1 alike, so the pass
+  length depends on the phase of START by one cycle, and the check passes only
+  at the timing it has. The interface promises no fixed count.
+* An IRQ_ENABLE write on the exact clk_core edge that enters DONE can't be
+  placed from the ports with certainty, since the pass length varies by one
+  cycle. The irq_enable run places writes before, on and after that edge by
+  the write's landing edge and checks the levels that follow.
+
 Release 1.0
 ===========
 

@@ -52,8 +52,11 @@ S5    2917382    sign-off --release on the layout of S4       SIGNOFF PASS, 31 p
 P5    4b568b7    1.1 sign-off: slack, electrical, clocks,     pass but goals (need the other checks); eco.rst
                  frozen, goals on X4
 P6    4b568b7    1.1 sign-off without the function group      all pass but power and IR (the 1.0 bench's
-                 on X4                                        workload reads ID 0x50490202); signoff_runs.rst
+                 on X4                                        workload reads ID 0x50490202) and goals; signoff_runs.rst
 B2    4c2e8b1    1.1 sign-off: lock, design, bench, coverage, pass; mutants 97% / 85%, lines 99.6%;
                  mutants, gatesim on X4                       signoff_runs.rst
 C2    74c22ad    make ci in a fresh clone                     10 passed, 0 failed, 12.5 min
+S6    7ee9cf5    make signoff --record in a clean checkout,   SIGNOFF PASS for both, 30 and 31 pass, 144 min;
+                 both releases                                signoff_runs.rst
+S7    50105b2    sign-off --release of 1.1 on the build of S6 SIGNOFF PASS, 32 pass, 21 min; signoff_runs.rst
 ===== ========== ============================================ ====================================================

@@ -394,3 +394,22 @@ nothing. The survivors of the 1.1 draw are in tb/survivors.rst.
 
 What was not checked is as for release 1.0 (run S4), and in 1.1 the routing of
 1.0 nets that the change does not touch is not held by the frozen check.
+
+Run S7: the release run of 1.1
+------------------------------
+
+``signoff run signoff/pimd_eco.toml --release`` in the clone of run S6, on its
+build, with ``runs/signoff.csv`` as S6 recorded it (commit 50105b2 holds the
+same file). Nothing stands in a pending list. It took 21 minutes and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1252 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 6 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pimd_eco: 32 passed; not applicable: rebuilt, levels
+
+The extra DRC rules ran in S6 on the same GDS and found nothing.
