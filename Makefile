@@ -190,6 +190,7 @@ LEFS = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(AD
 
 include flow/views.mk
 include eco/eco.mk
+include grade_153/grade.mk
 
 .PHONY: clean clean-flow
 clean: clean-flow clean-views

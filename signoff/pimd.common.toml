@@ -1,6 +1,8 @@
-# Pterosaur-PIMD sign-off settings shared by release 1.0 (pimd.toml) and the
-# release 1.1 ECO (pimd_eco.toml): macros, modes, port budgets of the test
-# modes, inserted scan, crossings and allowed structures
+# Pterosaur-PIMD sign-off settings shared by release 1.0 (pimd.toml), the
+# release 1.1 ECO (pimd_eco.toml) and the release 2.0 grade (pimd_153.toml):
+# macros, port budgets of the test modes, inserted scan, crossings and allowed
+# structures. Each configuration gives its own modes, since the grade's
+# constraints take its clk_core period.
 
 # The flow platform's copy of this view limits A_DOUT to 6.4e-14 pF, which no
 # wire meets; the kit's own views are otherwise the same and are used throughout.
@@ -10,16 +12,6 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/pimd.sdc"]
-vars = { PIMD_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/pimd.sdc"]
-vars = { PIMD_MODE = "shift" }
 
 # scan ports in the functional mode, where scan_en holds them idle
 [[timing.port]]

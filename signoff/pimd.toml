@@ -7,6 +7,17 @@ patience = 3
 [vars]
 flow = "build/flow"
 
+# modes, with release 1.0's clk_core period
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pimd.sdc"]
+vars = { PIMD_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pimd.sdc"]
+vars = { PIMD_MODE = "shift" }
+
 [files]
 synth = "$flow/synth/pimd.v"
 def = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"

@@ -8,6 +8,17 @@ patience = 3
 flow = "build/flow"
 eco = "build/eco"
 
+# modes, with release 1.0's clk_core period
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pimd.sdc"]
+vars = { PIMD_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pimd.sdc"]
+vars = { PIMD_MODE = "shift" }
+
 [files]
 synth = "$eco/synth/pimd.v"
 def = "$eco/flow/results/ihp-sg13g2/pimd/base/6_final.def"

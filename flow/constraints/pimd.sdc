@@ -16,6 +16,19 @@ if {$mode ni {func shift layout}} {
     error "PIMD_MODE must be func, shift or layout, not $mode"
 }
 
+# PIMD_CORE_PERIOD names the functional clk_core period in ns: 8.138 for
+# releases 1.0 and 1.1 (122.88 MHz), 6.510 for release 2.0 (153.6 MHz). The
+# setup uncertainty is 3% of it.
+if {[info exists ::env(PIMD_CORE_PERIOD)]} {
+    set core_period $::env(PIMD_CORE_PERIOD)
+} else {
+    set core_period 8.138
+}
+if {$core_period ni {8.138 6.510}} {
+    error "PIMD_CORE_PERIOD must be 8.138 or 6.510, not $core_period"
+}
+set core_uncertainty [expr {$core_period == 8.138 ? 0.2442 : 0.1953}]
+
 set capture_inputs [get_ports {cap_tx_i* cap_tx_q* cap_rx_i* cap_rx_q* cap_valid cap_trigger}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
@@ -36,9 +49,9 @@ if {$mode eq "shift"} {
     create_clock -name pclk -period 50.0 [get_ports pclk]
     set_clock_uncertainty -setup 1.5 [get_clocks {clk_core pclk}]
 } else {
-    create_clock -name clk_core -period 8.138 [get_ports clk_core]
+    create_clock -name clk_core -period $core_period [get_ports clk_core]
     create_clock -name pclk -period 20.0 [get_ports pclk]
-    set_clock_uncertainty -setup 0.2442 [get_clocks clk_core]
+    set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
     set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core pclk}]
@@ -118,7 +131,7 @@ set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
 # The resets assert asynchronously and are released through two-flop reset
 # synchronizers, so only their travel time to the flops is bounded.
-set_max_delay 8.138 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Asynchronous inputs have no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
 
@@ -126,9 +139,9 @@ set_false_path -hold -from $reset_inputs
 if {$mode ne "shift"} {
     # Data crossing from pclk is held stable and sampled only after its request has
     # passed a two-flop synchronizer, so it needs to arrive within one clk_core period.
-    set_max_delay 8.138 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
     # Answers to pclk are held the same way behind a synchronized acknowledge.
-    set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 }
 if {$mode eq "func"} {
     # The clocks are asynchronous, so a crossing has no hold relation.

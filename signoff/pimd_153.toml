@@ -1,0 +1,24 @@
+# Pterosaur-PIMD release 2.0 sign-off configuration: the 153.6 MHz grade, flat
+# block in release 1.0's outline
+include = ["signoff/pimd_153.limits.toml", "signoff/pimd.common.toml"]
+design = "grade_153/design.json"
+patience = 3
+
+[vars]
+flow = "build/grade_153/flow"
+
+[files]
+synth = "build/grade_153/synth/pimd.v"
+def = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/pimd/base/6_final.gds"
+
+# modes, with the grade's clk_core period of 6.510 ns
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pimd.sdc"]
+vars = { PIMD_MODE = "func", PIMD_CORE_PERIOD = "6.510" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pimd.sdc"]
+vars = { PIMD_MODE = "shift", PIMD_CORE_PERIOD = "6.510" }
