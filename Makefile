@@ -11,7 +11,7 @@ all: place
 # Model, unit benches and sign-off's function checks
 # ---------------------------------------------------------------------------
 
-UNIT_BENCHES := wrappers candidate_file apb_regs lane_array capture peak_unit subtract
+UNIT_BENCHES := wrappers candidate_file apb_regs lane_array lane_clamp capture peak_unit subtract
 CASES := $(notdir $(wildcard tests/cases/*))
 CI_BUILD := build/ci
 

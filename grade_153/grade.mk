@@ -37,3 +37,94 @@ $(GRADE_NETLIST): $(GRADE_SRC)/.patched $(SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(@D)
 	PIMD_CORE_PERIOD=6.510 $(SYNTHESIZE) $(@D) $(GRADE_RTL) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+# The grade's checks beside the locked bench: the lanes' clamp on the grade's lane, and
+# the distances at the grade's velocity constant at both clk_core periods
+GRADE_BENCH_RUNS := late_source velocity_held
+
+.PHONY: grade-test
+grade-test: grade-src
+	mkdir -p $(CI_BUILD)/grade
+	$(SIMULATE) -f tests/unit/lane_clamp_grade.f --top lane_clamp_tb --seed 1 --timescale 1ns/1ps \
+	    > $(CI_BUILD)/grade/lane_clamp.log 2>&1 || { tail -n 20 $(CI_BUILD)/grade/lane_clamp.log; exit 1; }
+	tail -n 1 $(CI_BUILD)/grade/lane_clamp.log
+	set -e; for period in 6.510 8.138; do for run in $(GRADE_BENCH_RUNS); do \
+	    log=$(CI_BUILD)/grade/pimd_grade_tb_$${run}_$$period.log; \
+	    $(SIMULATE) -f tb/pimd_grade_tb.f --top pimd_grade_tb --seed 1 --timescale 1ns/1ps \
+	        +test=$$run +period_ns=$$period > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    echo "$$run at $$period ns: $$(tail -n 1 $$log)"; \
+	done; done
+
+# ---------------------------------------------------------------------------
+# Layout of the grade, in a flow folder of its own
+# ---------------------------------------------------------------------------
+
+GRADE_WORK := $(GRADE_BUILD)/flow
+GRADE_RESULTS := $(GRADE_WORK)/results/ihp-sg13g2/pimd/base
+GRADE_PINS := $(RESULTS)/3_2_place_iop.tcl
+GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/grade_153/config.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK) \
+             PIMD_NETLIST=$(CURDIR)/$(GRADE_NETLIST) PIMD_PIN_PLACEMENT=$(CURDIR)/$(GRADE_PINS)
+GRADE_CONFIG := grade_153/config.mk flow/config.mk
+
+.PHONY: grade-floorplan grade-place grade-cts grade-global-route grade-route grade-final \
+        grade-layout grade-report-place grade-report-timing grade-check-floorplan grade-early
+
+$(GRADE_RESULTS)/1_synth.odb: $(GRADE_NETLIST) $(GRADE_CONFIG)
+	$(GRADE_ORFS) do-yosys do-1_synth
+
+grade-floorplan: $(GRADE_RESULTS)/2_floorplan.def
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(SDC) $(GRADE_CONFIG)
+	$(GRADE_ORFS) do-floorplan
+
+# The pins come from 1.0's placement.
+grade-place: $(GRADE_RESULTS)/2_floorplan.def $(GRADE_RESULTS)/3_place.def
+
+$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) grade_153/pins.tcl $(GRADE_PINS)
+	$(GRADE_ORFS) do-place
+
+grade-cts: grade-place $(GRADE_RESULTS)/4_cts.def
+
+$(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/late_clocks.tcl $(SDC)
+	$(GRADE_ORFS) do-cts
+
+grade-global-route: grade-cts $(GRADE_RESULTS)/5_1_grt.def
+
+$(GRADE_RESULTS)/5_1_grt.odb: $(GRADE_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS)
+	$(GRADE_ORFS) do-5_1_grt
+
+grade-route: grade-global-route $(GRADE_RESULTS)/5_route.def
+
+$(GRADE_RESULTS)/5_2_route.odb: $(GRADE_RESULTS)/5_1_grt.odb
+	$(GRADE_ORFS) do-5_2_route
+
+$(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_2_route.odb
+	$(GRADE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(GRADE_RESULTS)/%.def: $(GRADE_RESULTS)/%.odb flow/write_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ $(LAYOUT) flow/write_def.tcl
+
+# Placed timing at the slow corner, in the functional mode at 6.510 ns
+grade-report-place: $(GRADE_RESULTS)/3_place.odb
+	PIMD_CORE_PERIOD=6.510 PIMD_MODE=func STAGE_DB=$< REPORT_DIR=$(GRADE_WORK)/reports \
+	    $(LAYOUT) flow/report_place.tcl
+
+# Timing of a stage from the clock tree on: make grade-report-timing STAGE=4_cts
+grade-report-timing: $(GRADE_RESULTS)/$(STAGE).odb flow/report_timing.tcl flow/clock_report.tcl
+	STAGE_DB=$< STAGE_SDC=$(GRADE_RESULTS)/$(STAGE).sdc PARASITICS=$(STAGE_PARASITICS) \
+	    REPORT_DIR=$(GRADE_WORK)/reports $(LAYOUT) flow/report_timing.tcl
+
+grade-check-floorplan: $(GRADE_RESULTS)/3_place.def
+	PLACED_DEF=$< LEF_FILES="$(LEFS)" $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+grade-early: $(GRADE_RESULTS)/3_place.def
+	signoff run signoff/pimd_153.toml --early $< --out $(GRADE_WORK)/early
+
+# Endpoints under SLACK_MAX at the slow corner in the functional mode, by unit:
+# make grade-endpoints STAGE=4_cts (placement estimates) or STAGE=6_final SPEF=...
+SLACK_MAX ?= 0.3
+grade-endpoints: $(GRADE_RESULTS)/$(STAGE).odb scripts/endpoint_slacks.tcl
+	PIMD_CORE_PERIOD=6.510 PIMD_MODE=func STAGE_DB=$< SPEF=$(SPEF) PIMD_SDC=$(SDC) SLACK_MAX=$(SLACK_MAX) \
+	    REPORT=$(GRADE_WORK)/reports/$(STAGE)_endpoints.tsv $(LAYOUT) scripts/endpoint_slacks.tcl > /dev/null
+	awk -F'\t' '{print $$4 " -> " $$5}' $(GRADE_WORK)/reports/$(STAGE)_endpoints.tsv | sort | uniq -c | sort -rn

@@ -22,3 +22,18 @@ vars = { PIMD_MODE = "func", PIMD_CORE_PERIOD = "6.510" }
 name = "shift"
 sdc = ["flow/constraints/pimd.sdc"]
 vars = { PIMD_MODE = "shift", PIMD_CORE_PERIOD = "6.510" }
+
+# The grade drops into release 1.0's place in the chip: its die, ports, pin
+# shapes and pin order are 1.0's routed layout's.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/pimd/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 has release 1.0's die and pins, so that it drops into the same place in the chip floorplan"
+
+# The grade's own runs beside the locked bench: distances at the velocity
+# constant of the 153.6 MHz sample period
+[[extra_bench]]
+top = "pimd_grade_tb"
+files = ["tb/pimd_tb_pkg.sv", "tb/pimd_grade_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=late_source", "+test=velocity_held"]
