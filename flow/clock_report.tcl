@@ -77,6 +77,36 @@ proc clock_report {file} {
             [tcl::mathfunc::min {*}$early] [mean $early] [tcl::mathfunc::max {*}$early]]
     }
 
+    # Register groups that the 153.6 MHz grade clocks late, against the mean
+    # of every clk_core register
+    set all_late {}
+    set all_early {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_clock_gate] && ![is_block $cell]} {
+            lappend all_late [late_arrival $pin]
+            lappend all_early [early_arrival $pin]
+        }
+    }
+    set outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend outputs {*}[get_pins [$inst getName]/A_DOUT*]
+        }
+    }
+    lappend lines "" [format "%-22s %9s %9s %9s %9s %9s %9s %9s" group registers \
+        slow_min slow_mean offset fast_min fast_mean offset]
+    foreach {group cells} [list \
+            "capture registers" [get_fanout -from [get_ports cap_*] -endpoints_only -only_cells] \
+            "SRAM read registers" [get_fanout -from $outputs -endpoints_only -only_cells]] {
+        set pins [lmap cell $cells {clock_pin $cell}]
+        set late [lmap pin $pins {late_arrival $pin}]
+        set early [lmap pin $pins {early_arrival $pin}]
+        lappend lines [format "%-22s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $group [llength $pins] \
+            [tcl::mathfunc::min {*}$late] [mean $late] [expr {[mean $late] - [mean $all_late]}] \
+            [tcl::mathfunc::min {*}$early] [mean $early] [expr {[mean $early] - [mean $all_early]}]]
+    }
+
     set report [open $file w]
     puts $report [join $lines \n]
     close $report

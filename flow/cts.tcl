@@ -141,6 +141,11 @@ foreach inst [$block getInsts] {
 }
 odb::dbNet_destroy [$block findNet sram_clock]
 
+# Late capture and SRAM read clocks, in the 153.6 MHz grade
+if {[info exists ::env(CAPTURE_CLOCK_DELAY)] || [info exists ::env(READ_CLOCK_DELAY)]} {
+    source [file dirname [info script]]/late_clocks.tcl
+}
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement

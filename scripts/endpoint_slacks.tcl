@@ -1,15 +1,22 @@
 # Setup slack of every endpoint under a bound, one mode at the slow corner, as
 # tab-separated rows: slack, endpoint, startpoint, start unit, end unit.
-# Environment: STAGE_DB, SPEF, PIMD_SDC, PIMD_MODE, SLACK_MAX (ns), REPORT
+# Environment: STAGE_DB, SPEF (empty for placement estimates), PIMD_SDC,
+# PIMD_MODE, SLACK_MAX (ns), REPORT
 
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(STAGE_DB)
-read_spef $::env(SPEF)
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(PIMD_SDC)
 set_propagated_clock [all_clocks]
+if {$::env(SPEF) eq ""} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
 source [file join [file dirname [info script]] units.tcl]
 
 set rows {}
