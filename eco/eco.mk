@@ -126,7 +126,7 @@ $(ECO_RESULTS)/6_placed.def: $(ECO_RESULTS)/6_final.odb eco/write_placed_def.tcl
 # The same views as 1.0's, from the ECO's routed database, built by a second
 # make of the views with the ECO's folders.
 ECO_VIEWS := build/views_1_1
-ECO_VIEWS_SETTINGS = VIEWS=$(ECO_VIEWS) VIEWS_STAGE=$(CURDIR)/$(ECO_RESULTS)/6_final ECO_VIEWS_ONLY=1
+ECO_VIEWS_SETTINGS = VIEWS=$(ECO_VIEWS) VIEWS_STAGE=$(CURDIR)/$(ECO_RESULTS)/6_final ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1
 
 .PHONY: eco-views eco-check-views check-abstract eco-image
 ifndef ECO_VIEWS_ONLY

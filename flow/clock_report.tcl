@@ -42,8 +42,8 @@ proc interface_registers {macro} {
 # Advance of each SRAM clock pin on the mean of its interface registers, then
 # the spread of every register clock pin by clock.
 proc clock_report {file} {
-    set lines [list [format "%-36s %9s %9s %9s %9s %9s %9s %9s" macro registers \
-        slow_mean slow_pin advance fast_mean fast_pin advance]]
+    set lines [list [format "%-36s %9s %9s %9s %9s %9s %9s %9s %9s" macro registers \
+        slow_mean slow_pin advance fast_mean fast_pin advance read_skew]]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -55,9 +55,12 @@ proc clock_report {file} {
         set macro_pin [get_pins [$inst getName]/A_CLK]
         set slow_pin [late_arrival $macro_pin]
         set fast_pin [early_arrival $macro_pin]
-        lappend lines [format "%-36s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
+        # Skew between the macro's clock pin and its read registers, slow corner
+        set readers [get_fanout -from [get_pins [$inst getName]/A_DOUT*] -endpoints_only -only_cells]
+        set read_mean [mean [lmap cell $readers {late_arrival [clock_pin $cell]}]]
+        lappend lines [format "%-36s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
             [llength $registers] $slow_mean $slow_pin [expr {$slow_mean - $slow_pin}] \
-            $fast_mean $fast_pin [expr {$fast_mean - $fast_pin}]]
+            $fast_mean $fast_pin [expr {$fast_mean - $fast_pin}] [expr {$read_mean - $slow_pin}]]
     }
 
     lappend lines "" [format "%-10s %9s %9s %9s %9s %9s %9s %9s" clock registers \

@@ -52,6 +52,28 @@ foreach group {clk_core pclk asynchronous} {
 }
 lappend summary [format "%-14s WNS %8.3f ns  TNS %10.3f ns" all \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+
+# Without the SRAM reads, whose clock advance comes only with the tree
+set worst ""
+set failing 0
+foreach path [find_timing_paths -path_group clk_core -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max 0.3] {
+    if {[string match */A_DOUT* [get_full_name [get_property $path startpoint]]]} {
+        continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+    }
+    if {$slack < 0} {
+        incr failing
+    }
+}
+if {$worst eq ""} {
+    lappend summary "clk_core without SRAM reads: every endpoint over +0.300 ns"
+} else {
+    lappend summary [format "clk_core without SRAM reads: WNS %8.3f ns  failing endpoints %d" $worst $failing]
+}
 set file [open $reports/place_summary.txt w]
 puts $file [join $summary \n]
 close $file

@@ -128,3 +128,63 @@ grade-endpoints: $(GRADE_RESULTS)/$(STAGE).odb scripts/endpoint_slacks.tcl
 	PIMD_CORE_PERIOD=6.510 PIMD_MODE=func STAGE_DB=$< SPEF=$(SPEF) PIMD_SDC=$(SDC) SLACK_MAX=$(SLACK_MAX) \
 	    REPORT=$(GRADE_WORK)/reports/$(STAGE)_endpoints.tsv $(LAYOUT) scripts/endpoint_slacks.tcl > /dev/null
 	awk -F'\t' '{print $$4 " -> " $$5}' $(GRADE_WORK)/reports/$(STAGE)_endpoints.tsv | sort | uniq -c | sort -rn
+
+# The final stage writes its own DEF and netlist, ahead of extraction.
+# GRADE_ROUTED names the routed database that the final stage starts from: the
+# router's, or the closure ECO's (grade_153/closure.mk).
+GRADE_ROUTED ?= $(GRADE_RESULTS)/5_route.odb
+grade-final: $(GRADE_RESULTS)/6_final.odb
+
+$(GRADE_RESULTS)/6_final.odb: $(GRADE_ROUTED)
+	$(GRADE_ORFS) do-final
+
+grade-layout: $(GRADE_RESULTS)/6_final.gds
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.odb
+	$(GRADE_ORFS) do-gds
+
+# ---------------------------------------------------------------------------
+# Own checks, views and picture of the grade
+# ---------------------------------------------------------------------------
+
+GRADE_CHECKS := build/checks/grade_153
+GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(GRADE_RESULTS)/6_final.odb \
+                       CHECKS_STITCH_REPORT=$(GRADE_WORK)/reports/ihp-sg13g2/pimd/base/scan_chains.txt \
+                       CHECKS_SYNTH_NETLIST=$(GRADE_NETLIST) CHECKS_RTL="$(GRADE_RTL)" \
+                       EQUIVALENCE_DIR=$(GRADE_CHECKS)/equivalence DESIGN_JSON=grade_153/design.json \
+                       FOUR_STATE_TB=$(CURDIR)/$(GRADE_SRC)/tests/four_state/four_state_tb.sv
+
+.PHONY: grade-checks grade-views grade-check-views grade-check-abstract grade-image
+
+# Four-state reset (RTL, synthesis, routed), scan shift, the candidate file's
+# ports at 6.510 ns and equivalence of the routed netlist with the grade's RTL
+grade-checks: grade-layout
+	PIMD_CORE_PERIOD=6.510 DESIGN_JSON=grade_153/design.json $(MAKE) --no-print-directory checks \
+	    $(GRADE_CHECK_SETTINGS)
+
+# Hand-off views of release 2.0, built by a second make of the views with the
+# grade's folders and constraints
+GRADE_VIEWS := build/views_2_0
+GRADE_VIEWS_SETTINGS = VIEWS=$(GRADE_VIEWS) VIEWS_STAGE=$(CURDIR)/$(GRADE_RESULTS)/6_final ECO_VIEWS_ONLY=1 \
+                       GRADE_VIEWS_ONLY=1
+
+ifndef GRADE_VIEWS_ONLY
+views: grade-views
+endif
+
+grade-views: grade-layout
+	PIMD_CORE_PERIOD=6.510 $(MAKE) --no-print-directory views $(GRADE_VIEWS_SETTINGS)
+
+grade-check-views: grade-views
+	PIMD_CORE_PERIOD=6.510 $(MAKE) --no-print-directory check-views $(GRADE_VIEWS_SETTINGS)
+
+# The 2.0 abstract has 1.0's size and pins, so the chip needs no change.
+grade-check-abstract:
+	python3 scripts/check_abstract.py $(VIEWS)/pimd.lef $(GRADE_VIEWS)/pimd.lef
+
+# Picture of the 2.0 layout
+grade-image: $(GRADE_WORK)/pimd.png
+
+$(GRADE_WORK)/pimd.png: $(GRADE_RESULTS)/6_final.def flow/image.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LEF_FILES="$(LEFS)" IMAGE=$@ \
+	    $(KLAYOUT) -z -nc -rx -r flow/image.py
