@@ -74,6 +74,13 @@ if {$worst eq ""} {
 } else {
     lappend summary [format "clk_core without SRAM reads: WNS %8.3f ns  failing endpoints %d" $worst $failing]
 }
+
+# The grade judges its RTL here: without the SRAM reads, the placed slack must
+# lie within PLACED_SLACK_FLOOR of the period.
+if {[info exists ::env(PLACED_SLACK_FLOOR)] && $worst ne "" && $worst < $::env(PLACED_SLACK_FLOOR)} {
+    lappend failures [format "placed slack without SRAM reads %.3f ns is under the floor of %s ns" \
+        $worst $::env(PLACED_SLACK_FLOOR)]
+}
 set file [open $reports/place_summary.txt w]
 puts $file [join $summary \n]
 close $file

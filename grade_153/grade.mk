@@ -105,10 +105,16 @@ $(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_2_route.odb
 $(GRADE_RESULTS)/%.def: $(GRADE_RESULTS)/%.odb flow/write_def.tcl
 	STAGE_DB=$< STAGE_DEF=$@ $(LAYOUT) flow/write_def.tcl
 
-# Placed timing at the slow corner, in the functional mode at 6.510 ns
+# Placed timing at the slow corner, in the functional mode at 6.510 ns. Without
+# the SRAM reads it must come within 5% of the period (0.326 ns).
 grade-report-place: $(GRADE_RESULTS)/3_place.odb
-	PIMD_CORE_PERIOD=6.510 PIMD_MODE=func STAGE_DB=$< REPORT_DIR=$(GRADE_WORK)/reports \
-	    $(LAYOUT) flow/report_place.tcl
+	PIMD_CORE_PERIOD=6.510 PIMD_MODE=func PLACED_SLACK_FLOOR=-0.326 STAGE_DB=$< \
+	    REPORT_DIR=$(GRADE_WORK)/reports $(LAYOUT) flow/report_place.tcl
+
+# CI: the grade through placement, then its placed timing and the floorplan and
+# scan-target check
+.PHONY: grade-flow-ci
+grade-flow-ci: grade-place grade-report-place grade-check-floorplan
 
 # Timing of a stage from the clock tree on: make grade-report-timing STAGE=4_cts
 grade-report-timing: $(GRADE_RESULTS)/$(STAGE).odb flow/report_timing.tcl flow/clock_report.tcl
@@ -130,25 +136,66 @@ grade-endpoints: $(GRADE_RESULTS)/$(STAGE).odb scripts/endpoint_slacks.tcl
 	awk -F'\t' '{print $$4 " -> " $$5}' $(GRADE_WORK)/reports/$(STAGE)_endpoints.tsv | sort | uniq -c | sort -rn
 
 # The final stage writes its own DEF and netlist, ahead of extraction.
-# GRADE_ROUTED names the routed database that the final stage starts from: the
-# router's, or the closure ECO's (grade_153/closure.mk).
-GRADE_ROUTED ?= $(GRADE_RESULTS)/5_route.odb
 grade-final: $(GRADE_RESULTS)/6_final.odb
 
-$(GRADE_RESULTS)/6_final.odb: $(GRADE_ROUTED)
+$(GRADE_RESULTS)/6_final.odb: $(GRADE_RESULTS)/5_route.odb
 	$(GRADE_ORFS) do-final
 
-grade-layout: $(GRADE_RESULTS)/6_final.gds
+# Closure ECO on the routed database
+# Each RC corner is extracted from the routed DEF as the views are, and
+# grade_153/closure.tcl repairs what lies under the margins. The result stands
+# in a flow folder of its own as the fill stage, from which the flow's final
+# report and GDS steps run.
+CLOSURE_WORK := $(GRADE_BUILD)/closure
+CLOSURE_RESULTS := $(CLOSURE_WORK)/results/ihp-sg13g2/pimd/base
+CLOSURE_SETUP_MARGIN ?= 0.05
+CLOSURE_HOLD_MARGIN ?= 0.02
+CLOSURE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/grade_153/config.mk WORK_HOME=$(CURDIR)/$(CLOSURE_WORK) \
+               PIMD_NETLIST=$(CURDIR)/$(GRADE_NETLIST) PIMD_PIN_PLACEMENT=$(CURDIR)/$(GRADE_PINS)
+CLOSURE_CAP_SCALE_slow := 1.12
+CLOSURE_CAP_SCALE_fast := 0.88
 
-$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.odb
-	$(GRADE_ORFS) do-gds
+.PHONY: grade-closure grade-closure-final
+$(CLOSURE_WORK)/start/routed_slow.spef $(CLOSURE_WORK)/start/routed_fast.spef: \
+        $(CLOSURE_WORK)/start/routed_%.spef: $(GRADE_RESULTS)/6_final.odb flow/extract_corner.tcl
+	mkdir -p $(@D)
+	KIT_LEFS="$(LEFS)" VIEWS_DEF=$(CURDIR)/$(GRADE_RESULTS)/6_final.def RCX_RULES=$(KIT_VIEWS)/rcx_patterns.rules \
+	    CAP_SCALE=$(CLOSURE_CAP_SCALE_$*) SPEF=$@ $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
+	    flow/extract_corner.tcl > $(@D)/extract_$*.log 2>&1 || { tail -n 20 $(@D)/extract_$*.log; exit 1; }
+
+grade-closure: $(CLOSURE_RESULTS)/6_1_fill.odb
+
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(GRADE_RESULTS)/6_final.odb $(CLOSURE_WORK)/start/routed_slow.spef \
+        $(CLOSURE_WORK)/start/routed_fast.spef grade_153/closure.tcl $(SDC)
+	mkdir -p $(@D) $(CLOSURE_WORK)/reports $(CLOSURE_WORK)/logs
+	cp $(GRADE_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/6_1_fill.sdc
+	cp $(GRADE_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/5_route.sdc
+	PIMD_MODE=layout PIMD_CORE_PERIOD=6.510 PIMD_SDC=$(SDC) CLOSURE_START_DB=$(GRADE_RESULTS)/6_final.odb \
+	    CLOSURE_SLOW_SPEF=$(CLOSURE_WORK)/start/routed_slow.spef CLOSURE_FAST_SPEF=$(CLOSURE_WORK)/start/routed_fast.spef \
+	    CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
+	    CLOSURE_FLOW_DIR=flow CLOSURE_OUT_DIR=$(CLOSURE_WORK)/reports CLOSURE_OUT_DB=$@ \
+	    FILL_CELLS="$(FILL_CELLS)" \
+	    $(LAYOUT) grade_153/closure.tcl > $(CLOSURE_WORK)/logs/closure.log 2>&1 \
+	    || { tail -n 30 $(CLOSURE_WORK)/logs/closure.log; exit 1; }
+	grep '^CLOSURE:' $(CLOSURE_WORK)/logs/closure.log
+
+grade-closure-final: $(CLOSURE_RESULTS)/6_final.odb
+
+$(CLOSURE_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_1_fill.odb
+	$(CLOSURE_ORFS) do-6_final.sdc do-6_report
+
+grade-layout: $(CLOSURE_RESULTS)/6_final.gds
+
+$(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_final.odb
+	$(CLOSURE_ORFS) do-gds
 
 # ---------------------------------------------------------------------------
 # Own checks, views and picture of the grade
 # ---------------------------------------------------------------------------
 
 GRADE_CHECKS := build/checks/grade_153
-GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(GRADE_RESULTS)/6_final.odb \
+GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(CLOSURE_RESULTS)/6_final.odb \
                        CHECKS_STITCH_REPORT=$(GRADE_WORK)/reports/ihp-sg13g2/pimd/base/scan_chains.txt \
                        CHECKS_SYNTH_NETLIST=$(GRADE_NETLIST) CHECKS_RTL="$(GRADE_RTL)" \
                        EQUIVALENCE_DIR=$(GRADE_CHECKS)/equivalence DESIGN_JSON=grade_153/design.json \
@@ -165,7 +212,7 @@ grade-checks: grade-layout
 # Hand-off views of release 2.0, built by a second make of the views with the
 # grade's folders and constraints
 GRADE_VIEWS := build/views_2_0
-GRADE_VIEWS_SETTINGS = VIEWS=$(GRADE_VIEWS) VIEWS_STAGE=$(CURDIR)/$(GRADE_RESULTS)/6_final ECO_VIEWS_ONLY=1 \
+GRADE_VIEWS_SETTINGS = VIEWS=$(GRADE_VIEWS) VIEWS_STAGE=$(CURDIR)/$(CLOSURE_RESULTS)/6_final ECO_VIEWS_ONLY=1 \
                        GRADE_VIEWS_ONLY=1
 
 ifndef GRADE_VIEWS_ONLY
@@ -185,6 +232,6 @@ grade-check-abstract:
 # Picture of the 2.0 layout
 grade-image: $(GRADE_WORK)/pimd.png
 
-$(GRADE_WORK)/pimd.png: $(GRADE_RESULTS)/6_final.def flow/image.py
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LEF_FILES="$(LEFS)" IMAGE=$@ \
+$(GRADE_WORK)/pimd.png: $(CLOSURE_RESULTS)/6_final.odb flow/image.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CLOSURE_RESULTS)/6_final.def LEF_FILES="$(LEFS)" IMAGE=$@ \
 	    $(KLAYOUT) -z -nc -rx -r flow/image.py

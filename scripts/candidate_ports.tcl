@@ -98,6 +98,10 @@ for {set port 0} {$port < 4} {incr port} {
 # request (valid, index and amplitude). The power register is shared by both
 # requests and is reported under W0, where it passes the sorted compare.
 # Entry bits are numbered over the whole file, 40 to an entry.
+# The 153.6 MHz grade's file also has registers of its own ahead of the insert
+# (each entry's compare with the next insert's power). They count as W0 starts
+# where they reach the lag fields, and as W0 ends, since the next insert's power
+# reaches them from the peak unit.
 set data_pins {}
 set lag_pins {}
 if {[llength $entries]} {
@@ -112,20 +116,31 @@ if {![llength $lag_pins]} {
     lappend misses "W0, W1: no lag field among [llength $data_pins] entry data pins"
 }
 
+set file_registers {}
+foreach cell [get_cells -quiet ${file_prefix}*] {
+    set name [get_full_name $cell]
+    if {[get_property $cell is_sequential] && ![string match ${file_prefix}entry_q* $name]
+            && ![regexp {r\d_index_q} $name]} {
+        lappend file_registers $cell
+    }
+}
+set file_names [names $file_registers]
+
 set insert_starts {}
 set update_starts {}
 if {[llength $lag_pins]} {
     set lag_sources [names [get_fanin -to $lag_pins -startpoints_only -only_cells]]
     foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells] {
         set name [get_full_name $cell]
-        if {[string match u_core?u_peak_unit?* $name] && $name in $lag_sources} {
+        if {([string match u_core?u_peak_unit?* $name] || $name in $file_names) && $name in $lag_sources} {
             lappend insert_starts $cell
         } elseif {[string match u_core?u_peak_unit?* $name] || [string match u_core?u_subtract?* $name]} {
             lappend update_starts $cell
         }
     }
 }
-port_row W0 $insert_starts $entries "peak unit registers in the fanin of the lag fields"
+port_row W0 $insert_starts [concat $entries $file_registers] \
+    "peak unit and file registers in the fanin of the lag fields"
 port_row W1 $update_starts $entries "peak and subtraction unit registers in the fanin of the entries only"
 
 # Table

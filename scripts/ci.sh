@@ -32,6 +32,10 @@ step whitebox       make check-whitebox
 step flow           make flow-ci
 step own-checks     make checks
 step signoff-early  make early
+step grade-bench    make grade-bench-signoff
+step grade-tests    make grade-test
+step grade-flow     make grade-flow-ci
+step grade-early    make grade-early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

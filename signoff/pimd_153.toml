@@ -5,7 +5,7 @@ design = "grade_153/design.json"
 patience = 3
 
 [vars]
-flow = "build/grade_153/flow"
+flow = "build/grade_153/closure"
 
 [files]
 synth = "build/grade_153/synth/pimd.v"
