@@ -12,7 +12,7 @@ all: place
 # ---------------------------------------------------------------------------
 
 UNIT_BENCHES := wrappers candidate_file apb_regs lane_array lane_clamp capture peak_unit subtract
-CASES := $(notdir $(wildcard tests/cases/*))
+CASES := $(filter-out grade_153,$(notdir $(wildcard tests/cases/*)))
 CI_BUILD := build/ci
 
 .PHONY: ci model-test cases-check unit-test core-test bench-signoff eco-bench-signoff
@@ -28,7 +28,7 @@ model-test:
 cases-check:
 	rm -rf $(CI_BUILD)/cases
 	python3 model/gen_cases.py --output $(CI_BUILD)/cases
-	diff -r tests/cases $(CI_BUILD)/cases
+	diff -r -x grade_153 tests/cases $(CI_BUILD)/cases
 
 unit-test:
 	mkdir -p $(CI_BUILD)/unit
@@ -202,19 +202,37 @@ clean-flow:
 # Whole sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 
-# Release 1.0 and then the release 1.1 ECO: for each, the project's own checks
-# run on the routed layout first, then the sign-off command on every check; all
-# must pass.
-.PHONY: signoff
+# Releases 1.0, 1.1 (the ECO on 1.0) and 2.0 (the 153.6 MHz grade): for each,
+# the project's own checks run on the routed layout first, then the sign-off
+# command on every check; all must pass. signoff-1.0, signoff-1.1 and
+# signoff-2.0 sign off one release each, and make -j3 signoff runs the three
+# side by side once the layouts and 1.0's views, which the other two compare
+# with, are built.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-layouts
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-signoff: layout views
+signoff: signoff-1.0 signoff-1.1 signoff-2.0
+
+signoff-layouts: layout
+	$(MAKE) --no-print-directory eco-layout grade-layout
+	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1
+
+signoff-1.0: signoff-layouts
 	$(MAKE) check-floorplan check-whitebox
 	$(MAKE) checks CHECKS_PLACED_DB=$(RESULTS)/6_final.odb CHECKS_DIR=build/checks/final
 	$(MAKE) check-views
 	signoff run signoff/pimd.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd
 	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd
+
+signoff-1.1: signoff-layouts
+	$(MAKE) --no-print-directory eco-views
 	$(MAKE) eco-check-floorplan eco-checks eco-check-views check-abstract
 	signoff run signoff/pimd_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd_eco
 	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd_eco PATHS_DB=$(ECO_RESULTS)/6_final.odb \
 	    PATHS_DIR=$(ECO_WORK)/reports/paths
+
+signoff-2.0: signoff-layouts
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) grade-check-floorplan grade-checks grade-check-views grade-check-abstract grade-test
+	signoff run signoff/pimd_153.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd_153
+	$(MAKE) grade-report-paths SIGNOFF_OUT=build/signoff/pimd_153

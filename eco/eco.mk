@@ -13,7 +13,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 # Patched copy of the RTL and the testbench
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_SRC)/.patched: $(RTL) $(wildcard tb/*.sv) tests/four_state/four_state_tb.sv $(ECO_PATCHES)
+$(ECO_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_state_tb.sv $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/

@@ -1,6 +1,7 @@
 # Closure ECO of the 153.6 MHz grade on its routed database
 #
-# Setup endpoints under CLOSURE_SETUP_MARGIN at the slow corner and hold
+# The capture inputs' surplus delay cells (CLOSURE_TRIM) are removed. Setup
+# endpoints under CLOSURE_SETUP_MARGIN at the slow corner and hold
 # endpoints under CLOSURE_HOLD_MARGIN at the fast one, timed on the routed
 # layout's own extraction at each RC corner, are repaired. Cells that are not
 # new or resized stay where they are, and only the nets with a new or changed
@@ -57,9 +58,56 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-if {[llength $setup_before] || [llength $hold_before]} {
+# Delay cells on the capture inputs that hold does not need, as timed at the
+# fast corner alone (grade_153/capture_hold.tcl): "remove NAME" or "replace
+# NAME CELL"
+set removals {}
+set replacements {}
+set file [open $::env(CLOSURE_TRIM)]
+foreach line [split [read $file] \n] {
+    switch [lindex $line 0] {
+        remove { lappend removals [lindex $line 1] }
+        replace { lappend replacements [lrange $line 1 2] }
+        "" {}
+        default { error "capture trim list: unknown line '$line'" }
+    }
+}
+close $file
+set trims [concat $removals [lmap entry $replacements {lindex $entry 0}]]
+set trim_nets {}
+foreach name $trims {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "delay cell $name is not in the database"
+    }
+    lappend trim_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+}
+
+if {[llength $trims] || [llength $setup_before] || [llength $hold_before]} {
     remove_fillers
     global_route -start_incremental
+
+    # The trimmed nets keep their one driver and register, and repair leaves
+    # them and the smaller cells alone.
+    if {[llength $removals]} {
+        remove_buffers {*}$removals
+    }
+    foreach entry $replacements {
+        lassign $entry name master
+        replace_cell [get_cells $name] $master
+        set_dont_touch [get_cells $name]
+    }
+    set kept_nets {}
+    foreach name $trim_nets {
+        if {[$block findNet $name] ne "NULL"} {
+            lappend kept_nets $name
+        }
+    }
+    if {[llength $kept_nets]} {
+        set_dont_touch [get_nets $kept_nets]
+    }
+    set_dont_touch [get_nets -of_objects [get_ports cap_*]]
+    note "capture delay cells: [llength $removals] removed, [llength $replacements] made smaller"
 
     # Repair, with the routed cells locked in place
     foreach inst [$block getInsts] {
@@ -92,8 +140,11 @@ if {[llength $setup_before] || [llength $hold_before]} {
     }
     note "[llength $moved] cells new or resized"
 
-    # Routes of every net on a new or resized cell
+    # Routes of every net on a new or resized cell, and of the trimmed nets
     set rerouted [dict create]
+    foreach name $kept_nets {
+        dict set rerouted [$block findNet $name] 1
+    }
     foreach inst $moved {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -134,6 +185,8 @@ puts $file "setup endpoints under the margin at the start:"
 puts $file [join [path_rows $setup_before] \n]
 puts $file "hold endpoints under the margin at the start:"
 puts $file [join [path_rows $hold_before] \n]
+puts $file "capture delay cells removed:"
+puts $file [join $trims \n]
 close $file
 
 write_db $::env(CLOSURE_OUT_DB)

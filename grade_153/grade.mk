@@ -15,7 +15,7 @@ GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL))
 # Patched copy of the RTL and the testbench
 grade-src: $(GRADE_SRC)/.patched
 
-$(GRADE_SRC)/.patched: $(RTL) $(wildcard tb/*.sv) tests/four_state/four_state_tb.sv $(GRADE_PATCHES)
+$(GRADE_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_state_tb.sv $(GRADE_PATCHES)
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)/tests
 	cp -r rtl tb $(GRADE_SRC)/
@@ -40,7 +40,7 @@ $(GRADE_NETLIST): $(GRADE_SRC)/.patched $(SDC) tools/synth.tcl tools/tools.mk
 
 # The grade's checks beside the locked bench: the lanes' clamp on the grade's lane, and
 # the distances at the grade's velocity constant at both clk_core periods
-GRADE_BENCH_RUNS := late_source velocity_held
+GRADE_BENCH_RUNS := late_source velocity_held floor_low_half odd_lag_clamp
 
 .PHONY: grade-test
 grade-test: grade-src
@@ -121,8 +121,12 @@ grade-report-timing: $(GRADE_RESULTS)/$(STAGE).odb flow/report_timing.tcl flow/c
 	STAGE_DB=$< STAGE_SDC=$(GRADE_RESULTS)/$(STAGE).sdc PARASITICS=$(STAGE_PARASITICS) \
 	    REPORT_DIR=$(GRADE_WORK)/reports $(LAYOUT) flow/report_timing.tcl
 
+# The grade's netlist fills 56.8% of 1.0's core before repair (run H6), so its
+# window lies a point either side of that, and repair may take it to 60%: H6
+# routed with 4 tracks over on 4 edges at 58.2%.
 grade-check-floorplan: $(GRADE_RESULTS)/3_place.def
-	PLACED_DEF=$< LEF_FILES="$(LEFS)" $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	UTILIZATION_WINDOW="55.8 57.8 60.0" PLACED_DEF=$< LEF_FILES="$(LEFS)" \
+	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 grade-early: $(GRADE_RESULTS)/3_place.def
 	signoff run signoff/pimd_153.toml --early $< --out $(GRADE_WORK)/early
@@ -150,6 +154,7 @@ CLOSURE_WORK := $(GRADE_BUILD)/closure
 CLOSURE_RESULTS := $(CLOSURE_WORK)/results/ihp-sg13g2/pimd/base
 CLOSURE_SETUP_MARGIN ?= 0.05
 CLOSURE_HOLD_MARGIN ?= 0.02
+CLOSURE_TRIM_MARGIN ?= 0.03
 CLOSURE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/grade_153/config.mk WORK_HOME=$(CURDIR)/$(CLOSURE_WORK) \
                PIMD_NETLIST=$(CURDIR)/$(GRADE_NETLIST) PIMD_PIN_PLACEMENT=$(CURDIR)/$(GRADE_PINS)
@@ -166,14 +171,25 @@ $(CLOSURE_WORK)/start/routed_slow.spef $(CLOSURE_WORK)/start/routed_fast.spef: \
 
 grade-closure: $(CLOSURE_RESULTS)/6_1_fill.odb
 
+# Capture delay cells that the fast corner alone does not need
+$(CLOSURE_WORK)/start/capture_trim.list: $(GRADE_RESULTS)/6_final.odb $(CLOSURE_WORK)/start/routed_fast.spef \
+        grade_153/capture_hold.tcl $(SDC)
+	PIMD_MODE=func PIMD_CORE_PERIOD=6.510 PIMD_SDC=$(SDC) CLOSURE_START_DB=$(GRADE_RESULTS)/6_final.odb \
+	    CLOSURE_FAST_SPEF=$(CLOSURE_WORK)/start/routed_fast.spef CLOSURE_HOLD_MARGIN=$(CLOSURE_TRIM_MARGIN) \
+	    CLOSURE_TRIM=$@ $(LAYOUT) grade_153/capture_hold.tcl > $(@D)/capture_hold.log 2>&1 \
+	    || { tail -n 20 $(@D)/capture_hold.log; exit 1; }
+	tail -n 1 $(@D)/capture_hold.log
+
 $(CLOSURE_RESULTS)/6_1_fill.odb: $(GRADE_RESULTS)/6_final.odb $(CLOSURE_WORK)/start/routed_slow.spef \
-        $(CLOSURE_WORK)/start/routed_fast.spef grade_153/closure.tcl $(SDC)
+        $(CLOSURE_WORK)/start/routed_fast.spef $(CLOSURE_WORK)/start/capture_trim.list \
+        grade_153/closure.tcl $(SDC)
 	mkdir -p $(@D) $(CLOSURE_WORK)/reports $(CLOSURE_WORK)/logs
 	cp $(GRADE_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/6_1_fill.sdc
 	cp $(GRADE_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/5_route.sdc
 	PIMD_MODE=layout PIMD_CORE_PERIOD=6.510 PIMD_SDC=$(SDC) CLOSURE_START_DB=$(GRADE_RESULTS)/6_final.odb \
 	    CLOSURE_SLOW_SPEF=$(CLOSURE_WORK)/start/routed_slow.spef CLOSURE_FAST_SPEF=$(CLOSURE_WORK)/start/routed_fast.spef \
 	    CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
+	    CLOSURE_TRIM=$(CLOSURE_WORK)/start/capture_trim.list \
 	    CLOSURE_FLOW_DIR=flow CLOSURE_OUT_DIR=$(CLOSURE_WORK)/reports CLOSURE_OUT_DB=$@ \
 	    FILL_CELLS="$(FILL_CELLS)" \
 	    $(LAYOUT) grade_153/closure.tcl > $(CLOSURE_WORK)/logs/closure.log 2>&1 \
@@ -235,3 +251,10 @@ grade-image: $(GRADE_WORK)/pimd.png
 $(GRADE_WORK)/pimd.png: $(CLOSURE_RESULTS)/6_final.odb flow/image.py
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CLOSURE_RESULTS)/6_final.def LEF_FILES="$(LEFS)" IMAGE=$@ \
 	    $(KLAYOUT) -z -nc -rx -r flow/image.py
+
+# Worst endpoints and port groups of the grade's routed block, on the
+# parasitics of a sign-off run
+.PHONY: grade-report-paths
+grade-report-paths:
+	PIMD_CORE_PERIOD=6.510 $(MAKE) --no-print-directory report-paths PATHS_DB=$(CLOSURE_RESULTS)/6_final.odb \
+	    PATHS_DIR=$(GRADE_WORK)/reports/paths SIGNOFF_OUT=$(SIGNOFF_OUT)

@@ -48,10 +48,17 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $planned_area / $core_area}]
 set filled [expr {100.0 * $placed_area / $core_area}]
 lappend results [format "utilization %.2f%% before repair, %.2f%% with it" $utilization $filled]
-if {$utilization < 51.5 || $utilization > 53.5} {
-    lappend misses [format "utilization %.2f%% before repair lies outside 51.5%% to 53.5%%" $utilization]
+# The window is 1.0's, around the 52% that sized the die; the 153.6 MHz grade
+# sets its own, since its larger netlist sits in the same die.
+lassign {51.5 53.5 58.0} lowest highest filled_max
+if {[info exists ::env(UTILIZATION_WINDOW)]} {
+    lassign $::env(UTILIZATION_WINDOW) lowest highest filled_max
 }
-if {$filled > 58.0} {
+if {$utilization < $lowest || $utilization > $highest} {
+    lappend misses [format "utilization %.2f%% before repair lies outside %.1f%% to %.1f%%" \
+        $utilization $lowest $highest]
+}
+if {$filled > $filled_max} {
     lappend misses [format "utilization %.2f%% with repair leaves too little room for the tree" $filled]
 }
 

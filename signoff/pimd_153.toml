@@ -31,9 +31,19 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 has release 1.0's die and pins, so that it drops into the same place in the chip floorplan"
 
 # The grade's own runs beside the locked bench: distances at the velocity
-# constant of the 153.6 MHz sample period
+# constant of the 153.6 MHz sample period, and the energy-floor compare and
+# the lanes' clamp where the grade's RTL splits them (survivors of the first
+# mutant draw on the grade, tb/survivors.rst)
 [[extra_bench]]
 top = "pimd_grade_tb"
 files = ["tb/pimd_tb_pkg.sv", "tb/pimd_grade_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=late_source", "+test=velocity_held"]
+plusargs = ["+test=late_source", "+test=velocity_held", "+test=floor_low_half", "+test=odd_lag_clamp"]
+
+# The 2.0 abstract is 1.0's, so a moved pin fails the abstract check.
+[[fault]]
+name = "grade_abstract_moved_pin"
+build = "python3 tests/faults/move_pin.py build/views_2_0/pimd.lef"
+command = "make grade-check-abstract"
+says = "ABSTRACT DIFFERS: pin apb_paddr[0]: shapes"
+needs = ["build/views/pimd.lef", "build/views_2_0/pimd.lef"]

@@ -1,4 +1,4 @@
-// Source distances of the 153.6 MHz grade at its own velocity constant
+// Runs of the 153.6 MHz grade beside the locked bench
 `timescale 1ns/1ps
 
 module pimd_grade_tb;
@@ -77,6 +77,7 @@ module pimd_grade_tb;
   logic [31:0] settings_words [0:3];
   logic [31:0] expected_words [0:EXPECTED_WORDS-1];
   int expected_pairs = 0;
+  logic [31:0] coarse_words [0:COARSE_LAGS-1];
 
   // Distances that the model gives for each case at GRADE_VELOCITY, in source order
   int model_distances [$];
@@ -166,31 +167,60 @@ module pimd_grade_tb;
   endtask
 
   // Case files
+  // The grade's own cases in tests/cases/grade_153/ hold settings and expected words, and
+  // samples where they do not reuse those of a case in tests/cases/.
   function automatic string case_path(string name, string file);
     return {"tests/cases/", name, "/", file};
   endfunction
 
-  task automatic load_case(string name);
+  function automatic string grade_case_path(string name, string file);
+    return {"tests/cases/grade_153/", name, "/", file};
+  endfunction
+
+  task automatic load_samples(string path);
     foreach (samples[index])
       samples[index] = {FILL, FILL};
-    $readmemh(case_path(name, "samples.hex"), samples);
+    $readmemh(path, samples);
     if (samples[SAMPLES - 1] === {FILL, FILL})
-      fail($sformatf("cannot read %0d samples of case %s", SAMPLES, name));
+      fail($sformatf("cannot read %0d samples from %s", SAMPLES, path));
+  endtask
 
+  task automatic load_settings(string path);
     foreach (settings_words[index])
       settings_words[index] = FILL;
-    $readmemh(case_path(name, "settings.hex"), settings_words);
+    $readmemh(path, settings_words);
     if (settings_words[3] === FILL)
-      fail($sformatf("cannot read the settings of case %s", name));
+      fail($sformatf("cannot read the settings in %s", path));
+  endtask
 
+  task automatic load_expected(string path);
     foreach (expected_words[index])
       expected_words[index] = FILL;
-    $readmemh(case_path(name, "expected.hex"), expected_words);
+    $readmemh(path, expected_words);
     expected_pairs = 0;
     while (expected_pairs < EXPECTED_WORDS / 2 && expected_words[2 * expected_pairs] !== FILL)
       expected_pairs++;
     if (expected_pairs == 0 || expected_pairs >= EXPECTED_WORDS / 2)
-      fail($sformatf("cannot read the expected results of case %s", name));
+      fail($sformatf("cannot read the expected results in %s", path));
+  endtask
+
+  task automatic load_coarse_list(string path);
+    foreach (coarse_words[index])
+      coarse_words[index] = FILL;
+    $readmemh(path, coarse_words);
+  endtask
+
+  task automatic load_case(string name);
+    load_samples(case_path(name, "samples.hex"));
+    load_settings(case_path(name, "settings.hex"));
+    load_expected(case_path(name, "expected.hex"));
+  endtask
+
+  // suffix "" for the first measurement and "_rerun" for the one after RERUN
+  task automatic load_grade_case(string name, string suffix);
+    load_settings(grade_case_path(name, {"settings", suffix, ".hex"}));
+    load_expected(grade_case_path(name, {"expected", suffix, ".hex"}));
+    load_coarse_list(grade_case_path(name, {"coarse_list", suffix, ".hex"}));
   endtask
 
   function automatic bit is_distance_word(logic [11:0] address);
@@ -313,6 +343,59 @@ module pimd_grade_tb;
       note($sformatf("%s: %0d result words match", what, expected_pairs));
   endtask
 
+  // Every expected read of a grade case as it stands, distances included
+  task automatic check_words(input string what);
+    logic [11:0] address;
+    logic [31:0] data;
+    int mismatches;
+    mismatches = 0;
+    for (int pair = 0; pair < expected_pairs; pair++) begin
+      address = expected_words[2 * pair][11:0];
+      read_register(address, data);
+      if (data !== expected_words[2 * pair + 1]) begin
+        mismatches++;
+        fail($sformatf("%s: 0x%03x read 0x%08x, expected 0x%08x", what, address, data,
+                       expected_words[2 * pair + 1]));
+      end
+    end
+    if (mismatches == 0)
+      note($sformatf("%s: %0d result words match", what, expected_pairs));
+  endtask
+
+  // Hit count of the expected STATUS word
+  function automatic int expected_hits();
+    for (int pair = 0; pair < expected_pairs; pair++)
+      if (expected_words[2 * pair][11:0] == ADDRESS_STATUS)
+        return 32'(expected_words[2 * pair + 1][23:16]);
+    return 0;
+  endfunction
+
+  // The coarse list through MEM_DATA, one word for each hit that STATUS counts
+  task automatic check_coarse_list(input string what);
+    logic [31:0] data;
+    int hits;
+    int mismatches;
+    hits = expected_hits();
+    if (hits == 0 || coarse_words[hits - 1] === FILL || (hits < COARSE_LAGS && coarse_words[hits] !== FILL)) begin
+      fail($sformatf("%s: the coarse list file does not hold %0d words", what, hits));
+      return;
+    end
+
+    mismatches = 0;
+    write_register(ADDRESS_MEM_ADDR, 32'(MEMORY_COARSE_LIST) << 16);
+    for (int index = 0; index < hits; index++) begin
+      read_register(ADDRESS_MEM_DATA, data);
+      if (data !== coarse_words[index]) begin
+        mismatches++;
+        fail($sformatf("%s: list word %0d reads lag %0d power 0x%07x, expected lag %0d power 0x%07x", what,
+                       index, data[31:25], data[24:0], coarse_words[index][31:25], coarse_words[index][24:0]));
+      end
+    end
+    read_expect(ADDRESS_MEM_ADDR, (32'(MEMORY_COARSE_LIST) << 16) | 32'(hits), {what, ": MEM_ADDR after the list"});
+    if (mismatches == 0)
+      note($sformatf("%s: %0d coarse list words match", what, hits));
+  endtask
+
   function automatic logic [15:0] programmed_velocity();
     return fault == "velocity" ? VELOCITY_122_88_MHZ : GRADE_VELOCITY;
   endfunction
@@ -356,6 +439,44 @@ module pimd_grade_tb;
     clear_irq();
   endtask
 
+  // The workload capture with ENERGY_FLOOR one above the basis energy of its source at lag
+  // 214, then by RERUN one below. Floor and energy have the same top 16 bits, so the low
+  // half decides. Above, that source is reported without subtraction and ends the search.
+  // Below, it is subtracted, and the next source falls under the floor on its high half.
+  task automatic test_floor_low_half();
+    load_samples(case_path("workload", "samples.hex"));
+    load_grade_case("floor_low_half", "");
+    program_settings(settings_words[3][15:0]);
+    start_and_capture("floor above");
+    wait_for_done("floor above");
+    check_words("floor above");
+    check_coarse_list("floor above");
+    clear_irq();
+
+    load_grade_case("floor_low_half", "_rerun");
+    program_settings(settings_words[3][15:0]);
+    write_register(ADDRESS_CTRL, CTRL_RERUN);
+    wait_for_done("floor below");
+    check_words("floor below");
+    check_coarse_list("floor below");
+    clear_irq();
+  endtask
+
+  // The coarse I accumulators of lags 0 to 87 saturate at -2^31 and climb back. Lane 1
+  // takes the odd lags, and the first sum after each clamp goes through its adders for the
+  // clamped state. With the coarse threshold at 0 every lag is a hit, so all 128 list words
+  // show the final sums.
+  task automatic test_odd_lag_clamp();
+    load_samples(grade_case_path("odd_lag_clamp", "samples.hex"));
+    load_grade_case("odd_lag_clamp", "");
+    program_settings(settings_words[3][15:0]);
+    start_and_capture("odd lag clamp");
+    wait_for_done("odd lag clamp");
+    check_words("odd lag clamp");
+    check_coarse_list("odd lag clamp");
+    clear_irq();
+  endtask
+
   // Clocks
   initial begin : core_clock
     real period;
@@ -393,9 +514,11 @@ module pimd_grade_tb;
     check_id();
     note($sformatf("clk_core period %0.3f ns, VELOCITY %0d", core_period_ns, programmed_velocity()));
     case (test_name)
-      "late_source":   test_late_source();
-      "velocity_held": test_velocity_held();
-      default:         fail($sformatf("unknown run '%s'", test_name));
+      "late_source":    test_late_source();
+      "velocity_held":  test_velocity_held();
+      "floor_low_half": test_floor_low_half();
+      "odd_lag_clamp":  test_odd_lag_clamp();
+      default:          fail($sformatf("unknown run '%s'", test_name));
     endcase
     repeat (4) @(posedge pclk);
     finish_run();
