@@ -5,9 +5,9 @@ Pterosaur-PIMD design review
 The plan was reviewed before design work by readers who had no part in it, and
 again once its details were settled. Each row below is a fault shown with a
 concrete case (DR rows from the first review, R2 rows from the second, F rows
-from the layout flow, C rows from reading the first signed-off layout and V
-from the hand-off views), with the fix and what covers it. No requirement was
-eased.
+from the layout flow, C rows from reading the first signed-off layout, V
+from the hand-off views and G from the review of the 153.6 MHz grade's plan),
+with the fix and what covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,71 @@ eased.
        2%.
      - make check-views, fault views_dropped_arc, runs V1 (views.rst) and V2
      - passes (runs V2, S4)
+   * - G-1
+     - The grade's plan scaled the capture bus input delay with the period to
+       4.232 ns, and irq_done's output delay to 2.960 ns. The 5.29 ns is the
+       front end's flop, path-select mux and cross-die wire, which a faster
+       clock does not shorten. With 5.29 ns kept, 6.510 - 5.29 - 0.195 leaves
+       1.03 ns where 1.0 uses 1.34 ns, so all 66 inputs miss by 0.31 ns.
+     - high
+     - The grade keeps 5.29 ns and 3.7 ns (locked). A plain register stage
+       follows the capture registers, which sit at their pins. The planned
+       0.4 ns of late capture clock was tried and dropped: the hold repair
+       against the 0 ns minimum input delay cost more at the slow corner than
+       the offset gave (+0.006 ns at 0.4 ns late, +0.086 ns at the mean). The
+       capture registers take the mean arrival, and the closure stage trims
+       their hold cells as the fast corner alone allows.
+     - sign-off port budgets, slack and hold on pimd_153; the worst capture
+       path before and after in runs/grade_153.rst (H0: -0.313 ns at 6.510 ns
+       on the 1.0 layout; H2 trials; P9 and the sign-off runs)
+     - met: +0.051 ns setup, +0.024 ns hold (run P9)
+   * - G-2
+     - Added stages lengthen the coarse pass, so COARSE_CYCLES differs from
+       1.1, against the claim that every register is 1.1's. The locked
+       testbench runs clk_core at 8.138 ns unless told otherwise, so the
+       workload's activity for power would be 20% low.
+     - medium
+     - COARSE_CYCLES is the one register that may differ, and the
+       specification gives the new count (49,183 at two lanes, section
+       Release 2.0, Cycle counts). The grade's design description gives
+       clk_core 6.510 ns, which sign-off passes to every bench run as its
+       period_ns, so the workload that gives power runs at 6.510 ns.
+     - bench figure coarse_cycles on pimd_153 within the throughput goal;
+       power from the grade's workload
+     - passes (goal 98,366 <= 100,270)
+   * - G-3
+     - The plan let the lanes' results take an extra stage, but the last
+       stage is the 32-bit saturating accumulate. From 2^31 - 10, adding +20
+       then -20 gives 2^31 - 21 with the overflow bit set in one cycle, but
+       2^31 - 10 with it clear if the clamp resolves a cycle late.
+     - medium
+     - The accumulators stay one-cycle loops with a faster adder. Stages go
+       before them. The subtraction unit's energy sum, which cannot overflow,
+       is split.
+     - the locked bench's saturation cases; model/test_grade_153.py and
+       tests/unit/lane_clamp_tb.sv (on the 1.0 and the grade's lane, fails on
+       a lane whose clamp comes a cycle late); run odd_lag_clamp of the
+       grade's bench
+     - passes (make grade-test, unit-test)
+   * - G-4
+     - 512 samples of delay are 4.17 us at 122.88 MHz (about 550 m) but
+       3.33 us at 153.6 MHz (about 440 m). Keeping 550 m would need 160
+       coarse lags, 122,882 lane-cycles against the 100,270 limit, an 8-bit
+       coarse lag and fine reads past the 1,024-sample memories.
+     - medium
+     - The grade spans the same 512 samples, about 440 m, and software
+       programs VELOCITY = 859 for millimetres. The specification and the
+       interface document say so.
+     - doc/interface.rst, section Release 2.0; model/test_grade_153.py; runs
+       late_source and velocity_held of the grade's bench
+     - passes (make grade-test)
+   * - G-5
+     - A target missed after three attempts was to be "signed off with the
+       miss listed", against the requirement that it stays pending and the
+       README says the design is not signed off.
+     - low
+     - Reworded: a miss stays pending with its best figure and cause, the
+       views and release go on, and the README says that 2.0 is not signed
+       off.
+     - README and the pending list
+     - no target missed, nothing pending

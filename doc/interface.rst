@@ -1203,3 +1203,157 @@ difference but the ID. The ports, the pins and their order, the outline, the
 supply straps and keep-outs, and the abstract are those of 1.0, and every 1.0
 cell keeps its place. The hand-off views of 1.1 are built by ``make views``
 beside those of 1.0 and have the same names.
+
+Release 2.0
+===========
+
+Release 2.0 is the 153.6 MHz grade of release 1.1 for radios that sample at
+153.6 MHz. Software and the front end see the same ports, registers, ID
+(0x504902NN), results and order of events as in 1.1, and the chip sees 1.0's
+die, pins and abstract. It differs from 1.1 in these points only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - clk_core
+     - 122.88 MHz (8.138 ns)
+     - 153.6 MHz (6.510 ns)
+   * - capture bus and irq_done budgets
+     - 5.29 ns in, 3.7 ns out
+     - unchanged (the front end's flop, mux and wire do not get faster)
+   * - APB and scan budgets
+     - 8 ns in and 9 ns out on pclk, shift at 20 MHz
+     - unchanged
+   * - COARSE_CYCLES after a pass without a hit at lag 127 (2 lanes)
+     - 49,181 or 49,182, by the phase of START or RERUN
+     - 49,183, whatever the phase (one more with a hit at lag 127)
+   * - coarse pass
+     - about 400 us
+     - about 320 us
+   * - delay range, 512 samples
+     - 4.17 us, about 550 m of feeder at a velocity factor of 0.88
+     - 3.33 us, about 440 m
+   * - VELOCITY for millimetres at a velocity factor of 0.88
+     - 1,073
+     - 859 (0.88 x c x 6.510 ns / 2 = 0.8587 m a sample)
+   * - capture latency inside the block
+     - started one cycle after the trigger sample
+     - started one cycle later, the memory writes three cycles later (not
+       visible at the ports, since a measurement waits for the capture)
+   * - hand-off views
+     - build/views_1_1
+     - build/views_2_0, the same file names; timing models at 6.510 ns
+
+Software must program VELOCITY for the sample period it runs at: with 1,073 on
+a 153.6 MHz part every distance reads 25% long. A measurement at 153.6 MHz
+takes about a fifth less time than at 122.88 MHz, so a driver that waits a
+fixed time for DONE may keep its 1.1 value.
+
+Integration notes of 2.0
+------------------------
+
+The die, pins, supply straps, keep-outs and layers are 1.0's, and the 2.0
+abstract equals 1.0's in size and pins (make grade-check-abstract, and
+sign-off's frozen check of ports, pins, pin order and outline against the 1.0
+routed layout), so the chip floorplan needs no change. The block's clock
+inputs must now meet 153.6 MHz with the chip's own uncertainty.
+
+Clock insertion on the routed layout (run H6 after closure, the layout flow's
+extraction; late arrivals at the slow corner and early ones at the fast corner,
+with the 5% derates, clock gates and SRAMs not counted):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 12 12
+
+   * - clock
+     - corner
+     - registers
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+   * - clk_core
+     - slow
+     - 7,463
+     - 1.607
+     - 1.738
+     - 2.231
+   * - clk_core
+     - fast
+     - 7,463
+     - 0.632
+     - 0.678
+     - 0.863
+   * - pclk
+     - slow
+     - 199
+     - 0.812
+     - 0.815
+     - 0.819
+   * - pclk
+     - fast
+     - 199
+     - 0.322
+     - 0.323
+     - 0.325
+
+The clk_core maximum is the SRAM read registers, which take their clock 0.38 ns
+after the mean (0.15 ns at the fast corner) from chains of buffers on their leaf
+nets. The macro clocks hang on the root of the tree. Both are clock skew that
+the design needs, no exception stands for them, and both are in the Liberty
+models; a chip flow that rebuffers the block must keep the buffers, which are
+dont_touch in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - instance
+     - A_CLK, slow (ns)
+     - advance, slow (ns)
+     - advance, fast (ns)
+     - skew to read registers, slow (ns)
+   * - u_core.u_full_receive.u_macro
+     - 0.828
+     - 1.082
+     - 0.412
+     - 1.346
+   * - u_core.u_coarse_list.u_macro
+     - 0.801
+     - 1.103
+     - 0.425
+     - 1.391
+   * - u_core.u_decimated_basis.u_macro
+     - 0.742
+     - 1.154
+     - 0.459
+     - 1.397
+   * - u_core.u_decimated_receive.u_macro
+     - 0.768
+     - 1.125
+     - 0.444
+     - 1.337
+   * - u_core.u_full_basis.u_macro
+     - 0.677
+     - 1.151
+     - 0.469
+     - 1.348
+   * - u_core.u_residual.u_macro
+     - 0.678
+     - 1.227
+     - 0.491
+     - 1.413
+
+The capture bus still must reach the west pins within 5.29 ns of the clk_core
+edge at the block's registers (1.738 ns after the edge at the clk_core pin, at
+the slow corner). The block keeps the remaining 1.03 ns for its input buffer,
+wire and setup, and the capture inputs are its tightest paths: +0.051 ns of
+setup at the slow corner and +0.024 ns of hold at the fast corner against the
+0 ns minimum input delay (run P9). A chip that brings the capture bus any later
+than 5.29 ns, or earlier than the clk_core edge, breaks the grade.
+
+Everything else in the integration notes above holds for 2.0 as for 1.1.

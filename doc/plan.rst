@@ -1284,3 +1284,166 @@ The ECO runs in four steps:
 4. The layout flow's final report and GDS steps run on the result, as for 1.0.
 
 runs/eco.rst gives the sizes, the derived targets and the results.
+
+Release 2.0: the 153.6 MHz grade
+================================
+
+A second radio family samples at 153.6 MHz (5 x 30.72 MHz), and release 2.0 is
+the same search for it with clk_core at that sample clock (6.510 ns). It keeps
+the function, results, registers, ID and ports of release 1.1 and the die, pin
+placement and SRAM rows of release 1.0, so it drops into the same place in the
+chip floorplan. The one register value that differs is COARSE_CYCLES, which
+grows by the stages that the grade adds. Releases 1.0 and 1.1 are built and
+signed off as before.
+
+The grade's RTL is the 1.1 RTL with the patch grade_153/rtl.patch, applied by
+make to a copy in build/grade_153/src, and its testbench is the 1.1 testbench.
+Its constraints are 1.0's, read with PIMD_CORE_PERIOD = 6.510, which sets the
+period, a setup uncertainty of 3% (0.195 ns) and the reset and crossing bounds.
+Its flow settings (grade_153/config.mk) are 1.0's with the changes given below,
+its pins take the locations that 1.0's flow placed, and it builds in
+build/grade_153. signoff/pimd_153.toml signs it off against the locked limits
+of the grade.
+
+Budgets at 6.510 ns
+-------------------
+
+The budgets were derived from the 1.0 layout (run S4) timed at the new period.
+A register path ends at the latest 6.510 - 0.195 = 6.315 ns after the clock
+edge, counting clock-to-output, setup, the scan multiplexer and the derates, so
+a 1.0 path meets 6.510 ns only if it had at least 8.138 - 6.510 = 1.628 ns less
+0.049 ns of the smaller uncertainty, about 1.58 ns of slack at 8.138 ns. 704
+endpoints in 47 registers had less, and they are the list that the RTL
+changes answer (runs/grade_153.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 24
+
+   * - path
+     - derivation
+     - budget
+   * - capture input
+     - 6.510 - 5.29 (input delay, unchanged) - 0.195
+     - 1.03 ns for the input buffer, wire and setup, where 1.0 used 1.34 ns
+   * - SRAM read (512x64)
+     - 6.510 + skew - 6.74 (clock to A_DOUT with the late derate) - 0.195
+     - the skew between the macro's clock pin and its read registers must
+       be about 0.5 ns more than 1.0's 0.54 to 0.89 ns
+   * - SRAM address, data, control
+     - 6.510 - advance - 0.195 - up to 0.97 (setup on A_WEN and A_MEN)
+     - about 3.9 ns with the macro clock 1.4 ns early
+   * - register to register
+     - 6.510 - 0.195 - 0.45 - 0.3 - 0.18 (scan multiplexer) - 0.27 (derates)
+     - about 5.1 ns of logic and wire
+   * - candidate file insert
+     - 1.0's insert took about 6.36 ns
+     - 0.05 ns over, taken by structure and placement, the insert staying one
+       cycle
+   * - irq_done
+     - 6.510 - 3.7 (output delay, unchanged) - 0.195
+     - 2.62 ns from the clock, where 1.0 uses 1.5 ns
+
+Pipeline of the grade
+---------------------
+
+Every change is a register stage or a faster structure inside a unit. None
+changes a result or the order of the events that the specification gives.
+
+**Lanes.** The operand stage registers the radix-4 Booth digits of the basis,
+the four 12x12 products are carry-save trees, and the complex sums are
+carry-select adders. The lane keeps its four stages and its latency. The 32-bit
+saturating accumulators stay one-cycle loops, because a clamp resolved a cycle
+late gives another result near full scale: from 2^31 - 10, adding +20 and then
+-20 must end at 2^31 - 21 with the overflow bit set, not at 2^31 - 10. Each
+accumulator is a carry-select adder of 5-bit blocks whose clamp decision is
+ready before the last carry, and a clamped accumulator stores only its top bits
+and a flag for the low 25 bits.
+
+**Capture front.** The capture registers feed only a plain register stage, with
+valid and trigger delayed alike, so that their clock could come late. The
+squares and the products with the sample are carry-save trees with a stage of
+their own. ``started`` comes one cycle later and every memory write and
+``done`` three cycles later than in 1.1.
+
+**Peak unit and candidate file.** The power takes three stages (rounding, a
+carry-save sum of the squares, the two halves of the add), and the best peak
+of a round is tracked on the fine retires, which picks the same winner, ties
+included. The list write comes two cycles and the insert three cycles later
+than in 1.1, and the write-back of a fine entry two cycles later. The insert
+into the candidate file stays one cycle. The peak unit sends the power of the
+next insert one cycle ahead, and every entry registers its compare with it and
+with whatever the other write of that edge leaves in the entry, so at the
+insert each entry only picks its registered result.
+
+**Subtraction unit.** The multiply-adds of the amplitude, the residual subtract
+and the distance product are cut into registered parts of 8 to 16 bits. The
+energy sum cannot overflow (480 x 2^23 < 2^32), so it accumulates in carry-save
+form and is resolved after the last sample. The divider's steps take three
+cycles each, so a divide takes 57 cycles instead of 19 (9 when saturated). A
+subtracted source takes about 80 cycles more than in 1.1.
+
+**Sequencer and feeder.** The settings copies load from a registered enable,
+one cycle after the command is sampled and still before it acts, and the
+best-peak compare with the fine threshold is registered. The feeder's two
+stream readers take turns on a phase flop, which in 1.1 ran freely from reset,
+so a pass that began on an odd cycle took one cycle more. In the grade the phase
+starts at 0 with every pass.
+
+Cycle counts
+------------
+
+A coarse pass at two lanes takes 49,183 cycles in the grade: 1.1's 49,181 and
+the two cycles of the peak unit's power stages. A pass whose last lag (127) is
+a coarse hit takes one cycle more, as in 1.1. COARSE_CYCLES x LANES is 98,366,
+within the limit of 100,270, and the pass takes 320 us where 1.1 takes 400 us
+at 122.88 MHz. A fine entry takes two cycles more and a subtraction about 80
+more, which is under 1% of a measurement.
+
+Range and velocity
+------------------
+
+The search spans the same 512 samples of delay, which at 6.510 ns are 3.33 us
+of round trip, about 440 m of feeder at a velocity factor of 0.88 (550 m at
+122.88 MHz). Keeping 550 m would take 160 coarse lags, 122,882 lane-cycles, an
+8-bit coarse lag and fine reads past the 1,024-sample memories. Software
+programs the velocity constant for the shorter sample period: one sample of lag
+is 0.88 x c x 6.510 ns / 2 = 0.8587 m, so VELOCITY = 859 reports millimetres
+(1,073 at 122.88 MHz), and lag 511 reads 438,949 mm.
+
+Clocking of the grade
+---------------------
+
+The macro clocks are hung on the tree as in 1.0 with a target advance of
+1.3 ns, which the tree cannot give: each hangs on the root net, 0.7 to 1.0 ns
+ahead of its registers. The SRAM read registers (the flops that the macros'
+A_DOUT pins reach) then take their clock 0.4 ns after the registers' mean,
+from a chain of buffers on each of their leaf nets (flow/late_clocks.tcl),
+since their own fan-out has more than 2 ns to give. The skew between each
+macro's clock pin and its read registers is then 1.34 to 1.41 ns at the slow
+corner on the routed layout, against 0.54 to 0.89 ns in 1.0 (run H6).
+
+The capture registers take their clock at the registers' mean, not later. The
+capture bus has a minimum input delay of 0 ns, and every picosecond that the
+capture clock comes later at the fast corner must be bought back with hold
+delay, which costs about 2.8 times as much at the slow corner. Trials with the
+capture clock 0, 0.2 and 0.4 ns late confirmed it (runs/grade_153.rst). The
+flow's hold margin is 0.05 ns, since the macros' input hold is easier with
+their clocks earlier.
+
+The layout flow repairs hold with both corners in one session, where the
+capture budgets read 0.04 ns worse at the fast corner than sign-off times
+them. A closure stage on the routed database (grade_153/closure.tcl) therefore
+removes or shrinks the capture inputs' delay cells as the fast corner alone
+allows, keeping 0.03 ns of hold, and repairs any setup endpoint under 0.05 ns
+and hold endpoint under 0.02 ns. Only the nets it touches are routed again.
+
+Floorplan and judging the RTL
+-----------------------------
+
+The die, core, macro rows and pins are 1.0's. The grade's netlist fills 56.8%
+of the core before repair (1.0: 52%), and the floorplan check holds it within a
+point of that and under 60% with repair. The placed slack at the slow corner,
+with scan flops, clock gates, OCV and uncertainty in and without the SRAM reads
+(whose skew comes only with the tree), must lie within 5% of the period
+(-0.326 ns). CI holds the grade's placement to it.
