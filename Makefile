@@ -205,34 +205,47 @@ clean-flow:
 # Releases 1.0, 1.1 (the ECO on 1.0) and 2.0 (the 153.6 MHz grade): for each,
 # the project's own checks run on the routed layout first, then the sign-off
 # command on every check; all must pass. signoff-1.0, signoff-1.1 and
-# signoff-2.0 sign off one release each, and make -j3 signoff runs the three
-# side by side once the layouts and 1.0's views, which the other two compare
-# with, are built.
+# signoff-2.0 sign off one release each. make signoff builds the three layouts
+# and 1.0's views, which the other two compare with, and then runs the three
+# releases two at a time (SIGNOFF_JOBS), each with its log in build/signoff:
+# one sign-off run takes up to about 15 GB during DRC and LVS.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-layouts
-# SIGNOFF_FLAGS passes --release or --record to the sign-off command.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off command, and
+# SIGNOFF_FLAGS_1_0, _1_1 and _2_0 to one release's. Runs side by side must not
+# record at once, since each rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: signoff-1.0 signoff-1.1 signoff-2.0
+SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_2_0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LAYOUTS ?= signoff-layouts
+signoff: signoff-layouts
+	mkdir -p build/signoff
+	printf '%s\n' 1.0 2.0 1.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
+	    '$(MAKE) --no-print-directory signoff-RELEASE SIGNOFF_LAYOUTS= \
+	    > build/signoff/signoff-RELEASE.log 2>&1; status=$$?; echo "release RELEASE: exit $$status"; \
+	    grep -h "^SIGNOFF " build/signoff/signoff-RELEASE.log; exit $$status'
 
 signoff-layouts: layout
 	$(MAKE) --no-print-directory eco-layout grade-layout
 	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1
 
-signoff-1.0: signoff-layouts
+signoff-1.0: $(SIGNOFF_LAYOUTS)
 	$(MAKE) check-floorplan check-whitebox
 	$(MAKE) checks CHECKS_PLACED_DB=$(RESULTS)/6_final.odb CHECKS_DIR=build/checks/final
 	$(MAKE) check-views
-	signoff run signoff/pimd.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd
+	signoff run signoff/pimd.toml $(SIGNOFF_FLAGS_1_0) --out build/signoff/pimd
 	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd
 
-signoff-1.1: signoff-layouts
+signoff-1.1: $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) eco-check-floorplan eco-checks eco-check-views check-abstract
-	signoff run signoff/pimd_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd_eco
+	signoff run signoff/pimd_eco.toml $(SIGNOFF_FLAGS_1_1) --out build/signoff/pimd_eco
 	$(MAKE) report-paths SIGNOFF_OUT=build/signoff/pimd_eco PATHS_DB=$(ECO_RESULTS)/6_final.odb \
 	    PATHS_DIR=$(ECO_WORK)/reports/paths
 
-signoff-2.0: signoff-layouts
+signoff-2.0: $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) grade-check-floorplan grade-checks grade-check-views grade-check-abstract grade-test
-	signoff run signoff/pimd_153.toml $(SIGNOFF_FLAGS) --out build/signoff/pimd_153
+	signoff run signoff/pimd_153.toml $(SIGNOFF_FLAGS_2_0) --out build/signoff/pimd_153
 	$(MAKE) grade-report-paths SIGNOFF_OUT=build/signoff/pimd_153

@@ -25,10 +25,19 @@ R3    053d052    GDS                   +1.265  0       +0.082 0        0     797
 O1    31c9b86    GDS                   +1.143  0       +0.074 2        0     798,889   outline.rst (1.5:1 die)
 R4    c1183a9    GDS                   +1.011  0       +0.072 7        0     798,512   outline.rst, register_names.rst
 X4    4b568b7    ECO on R4, GDS        +1.002  0       +0.073 --       0     --        eco.rst (release 1.1)
+H3    460c0e2    GDS (1.1 RTL, 6.51)   +0.026  0       +0.060 --       0     --        grade_153.rst (sign-off P7)
+H4    adc2bc9    detailed placement    +0.096  --      --     --       --    --        grade_153.rst (without SRAM reads)
+H5    adc2bc9+   GDS                   +0.202  0       +0.047 --       0     --        grade_153.rst (flow's extraction)
+H6    ca925cd    closure, GDS          +0.051  0       +0.024 4        0     915,283   grade_153.rst (release 2.0)
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
 
 X1 to X3 are the ECO's earlier layouts, described in eco.rst; X4's slacks are
-those of sign-off run P5, and its router ended with no violation.
+those of sign-off run P5, and its router ended with no violation. The H runs
+are the 153.6 MHz grade's, timed at 6.510 ns: H0 is the 1.0 layout R4 timed at
+that period, H1 and H2 are clock-tree trials on the 1.1 RTL, H5 ran the RTL
+with the sequencer, subtraction, peak unit and candidate file changes (before
+the lanes and capture front, not committed as such), and H6's slacks are those
+of sign-off run P9.
 
 Function runs
 -------------
@@ -59,4 +68,12 @@ C2    74c22ad    make ci in a fresh clone                     10 passed, 0 faile
 S6    7ee9cf5    make signoff --record in a clean checkout,   SIGNOFF PASS for both, 30 and 31 pass, 144 min;
                  both releases                                signoff_runs.rst
 S7    50105b2    sign-off --release of 1.1 on the build of S6 SIGNOFF PASS, 32 pass, 21 min; signoff_runs.rst
+P7    460c0e2    2.0 sign-off timing checks and frozen on H3  all pass: setup +0.026, hold +0.060 ns (1.1 RTL)
+B3    5afa13b    2.0 sign-off: design, bench, coverage,       pass; mutants 28/30, 18/20, four survivors, two
+                 mutants on the grade's RTL                   in new code; tb/survivors.rst
+P8    ca925cd    2.0 sign-off: slack, clocks, electrical,     pass: setup +0.007, hold +0.024 ns (closure round 1)
+                 frozen on H6
+P9    ca925cd    2.0 sign-off: slack, clocks, electrical on   pass: setup +0.051, hold +0.024 ns (closure round 2)
+                 H6
+C3    597f174    make ci in a fresh clone                     14 passed, 0 failed, 17.6 min (beside run S8)
 ===== ========== ============================================ ====================================================
