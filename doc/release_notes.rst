@@ -2,6 +2,108 @@
 Pterosaur-PIMD release notes
 =============================
 
+Release 2.0
+===========
+
+Release 2.0 is the 153.6 MHz grade of release 1.1: the same function, results,
+registers, ID and ports with clk_core at 6.510 ns, in release 1.0's die, pins
+and SRAM rows, so that it drops into the same place in the chip floorplan.
+@S2_0_RUNS@
+
+What changed
+------------
+
+* clk_core is 153.6 MHz (6.510 ns). The capture bus keeps its 5.29 ns input
+  delay and irq_done its 3.7 ns output delay, and APB and scan are unchanged.
+* COARSE_CYCLES reads 49,183 after a pass at two lanes (one more with a hit at
+  lag 127), whatever the phase of START or RERUN. In 1.1 it read 49,181 or
+  49,182 by that phase. No other register value differs.
+* The 512 samples of delay span about 440 m at 153.6 MHz, and VELOCITY = 859
+  reports millimetres (1,073 at 122.88 MHz).
+* The RTL is the 1.1 RTL with ``grade_153/rtl.patch``: carry-save and
+  carry-select arithmetic in the lanes and the capture front, a plain register
+  stage after the capture registers, three power stages in the peak unit, a
+  look-ahead compare for the candidate file's one-cycle insert, split adds in
+  the subtraction unit and its divider, registered loads in the sequencer, and
+  a stream-reader phase that starts with every pass (doc/plan.rst, section
+  Release 2.0).
+* The SRAM read registers take their clock 0.38 ns after the registers' mean,
+  and the macro clocks hang on the root of the tree. A closure stage on the
+  routed database trims the capture inputs' hold cells as the fast corner
+  alone allows.
+* The hand-off views of 2.0 are in ``build/views_2_0``, and its abstract equals
+  1.0's.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 8
+
+   * - figure
+     - release 2.0 (release 1.1)
+     - run
+   * - clk_core setup slack
+     - +0.051 ns at 6.510 ns (+1.002 ns at 8.138 ns), func, slow
+     - S9
+   * - hold slack
+     - +0.024 ns (+0.073 ns), fast
+     - S9
+   * - irq_done port, setup and hold
+     - +1.848, +0.160 ns (+2.687, +0.353 ns)
+     - S9
+   * - power on the workload
+     - 50.4 mW (36.4 mW), typical corner
+     - S9
+   * - static IR drop
+     - 0.308% of 1.2 V, VSS (0.127%)
+     - S9
+   * - placed cells
+     - 53,559 (48,387)
+     - S9
+   * - mutants caught, all and control
+     - 93%, 90% by the locked bench (97%, 85%)
+     - S9
+   * - lines and branches covered
+     - 99.7%, 98.8% by the locked bench (99.6%, 98.7%)
+     - S9
+   * - coarse pass
+     - 49,183 cycles with 2 lanes (49,181 or 49,182)
+     - S9
+
+Known limitations and weaknesses
+--------------------------------
+
+Those of releases 1.0 and 1.1 below hold for 2.0, with these changes and
+additions:
+
+* The capture inputs are the grade's tightest paths: +0.051 ns of setup and
+  +0.024 ns of hold (run P9). The plan's 0.4 ns of late capture clock was tried
+  and dropped, since the hold repair that it needs against the 0 ns minimum
+  input delay cost more at the slow corner than it gave. A chip that moves
+  the capture bus outside its 0 to 5.29 ns window breaks the grade.
+* The layout flow times hold and setup of the ports with both corners in one
+  session, where the capture budgets read 0.07 ns better for setup and
+  0.04 ns worse for hold than in sign-off's sessions of one corner each. The
+  closure stage works around it for the capture inputs only.
+* The SRAM read paths rest on 1.34 to 1.41 ns of planned clock skew at the slow
+  corner, and so on the kit's SRAM models, more than in 1.0.
+* Synthesis gives up slack for area until its own estimate just passes, so
+  wide adds are written as registered parts or in carry-save form, and some
+  intermediate nets of the lanes and the capture front carry a keep attribute.
+  A change of synthesis tool may need these looked at again.
+* A divide in the subtraction unit takes 57 cycles instead of 19, and the
+  grade has about 1,100 more registers than 1.1.
+* The registers run's phase dependence noted under 1.1 is gone in 2.0: every
+  pass without a hit at lag 127 takes 49,183 cycles.
+* The two mutants that survived the first draw on the grade's RTL in new code
+  (the energy floor's high-half compare and the lanes' clamped adder) are
+  caught by runs of the grade's own bench; that bench does not count at a
+  release (tb/survivors.rst).
+* The release run skips the kit's extra DRC rules; the whole sign-off run ran
+  them on the 2.0 GDS.
+
 Release 1.1
 ===========
 

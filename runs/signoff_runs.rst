@@ -413,3 +413,61 @@ same file). Nothing stands in a pending list. It took 21 minutes and ended:
    SIGNOFF PASS pimd_eco: 32 passed; not applicable: rebuilt, levels
 
 The extra DRC rules ran in S6 on the same GDS and found nothing.
+
+Run S8: the whole sign-off of 2.0 in the working tree
+-----------------------------------------------------
+
+``signoff run signoff/pimd_153.toml`` on layout H6 after closure, with the
+grade's views built first (commit ca925cd, 84 minutes beside run C3 and the
+first hour of S9). Every check passed but the record, since
+``runs/signoff.csv`` had no row for pimd_153 yet; run S9 wrote them. Excerpt:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 45 s
+   PASS  slack        39 of 39 items passed, 241 s
+   PASS  frozen       4 of 4 items passed, 486 s
+   PASS  power        4 of 4 items passed, 851 s
+   PASS  mutants      2 of 2 items passed, 1003 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  ir           2 of 2 items passed, 1043 s
+   PASS  rtl          7 of 7 items passed, 1113 s
+           note: not a full proof: 2 of 24593 compare points rest on 20000 random cycles
+           (u_core.u_subtract.tree_carry_q[0][28], u_core.u_subtract.tree_carry_q[0][29])
+   PASS  lvs          11 of 11 items passed, 1425 s
+   PASS  drc          3 of 3 items passed, 4874 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 22 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pimd_153: run once with --record, and commit it
+   SIGNOFF FAIL pimd_153 (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+Figures: setup +0.051 ns and hold +0.024 ns (both on capture inputs), 53,559
+placed cells, 50.4 mW on the workload at 6.510 ns (13.8 mW of it in the
+clock), IR drop 0.308% (3.70 mV on VSS), coarse_lane_cycles 98,366, clock
+latency 1.738 ns and skew 0.596 ns. The two compare points that the RTL
+check leaves to random cycles are bits of the subtraction unit's carry-save
+tree that are constant in every run (kept by synthesis's register policy).
+
+``make grade-report-paths SIGNOFF_OUT=build/signoff/pimd_153`` on the same
+parasitics, func mode:
+
+.. code-block:: text
+
+   port groups, worst setup slack (slow)
+   capture bus    0.052 ns (cap_rx_q[13] to u_core.u_capture.port_rx_q_q[13]$_DFF_P_/D)
+   APB inputs     6.865 ns (apb_paddr[8] to u_apb_regs.settings_energy_floor[31]$_DFFE_PN0P_/D)
+   APB outputs    9.536 ns (u_apb_regs.apb_prdata[11]$_DFFE_PN0P_/Q to apb_prdata[11])
+   irq_done       1.848 ns (u_core.irq_done$_DFF_PN0_/Q to irq_done)
+   port groups, worst hold slack (fast)
+   capture bus    0.024 ns (cap_rx_q[5] to u_core.u_capture.port_rx_q_q[5]$_DFF_P_/D)
+   irq_done       0.160 ns (u_core.irq_done$_DFF_PN0_/Q to irq_done)
+
+On the sign-off run's slow parasitics only 83 endpoints of the grade lie under
++0.4 ns: the 58 capture inputs (+0.052 to about +0.35 ns) and 25 SRAM read
+registers of the full-rate receive memory (from +0.383 ns). Every register
+path of the logic has more than 0.4 ns. The next tenth of a nanosecond on the
+capture inputs would need either less OCV on the capture registers' clock path
+(they take their clock 0.2 ns before the port budget's late-derated reference)
+or a scan flop with less setup than sg13g2_sdfrbpq_1's 0.33 ns.
