@@ -8,7 +8,12 @@ Release 2.0
 Release 2.0 is the 153.6 MHz grade of release 1.1: the same function, results,
 registers, ID and ports with clk_core at 6.510 ns, in release 1.0's die, pins
 and SRAM rows, so that it drops into the same place in the chip floorplan.
-@S2_0_RUNS@
+``make signoff`` in a clean checkout of commit 1d38c99 (run S9, @S9MIN@
+minutes) rebuilt the 1.0 and 1.1 layouts byte for byte and the 2.0 layout
+byte-identical to layout H6, and ended with SIGNOFF PASS for all three
+configurations, 31 checks for 2.0. The release run S10 (``signoff run
+signoff/pimd_153.toml --release``) passed on the same build with nothing open,
+32 checks including the record of S9's figures, in 18 minutes.
 
 What changed
 ------------
@@ -103,6 +108,18 @@ additions:
   release (tb/survivors.rst).
 * The release run skips the kit's extra DRC rules; the whole sign-off run ran
   them on the 2.0 GDS.
+* In test mode, where the reset synchronizers are bypassed, a presetn pulse
+  shorter than one clk_core cycle can reset the settings while the core's
+  command guard is open without the guard seeing it, so a command could
+  start with reset settings. The window exists in 1.1 too; in 2.0 it comes a
+  cycle later, since the settings copies load a cycle later. Outside test
+  mode the guard always sees the reset. It was found by reading the RTL and
+  is not covered by a test.
+* The sign-off RTL check leaves two compare points to random cycles: bits of
+  the subtraction unit's carry-save tree (``tree_carry_q[0][28]`` and
+  ``[29]``) that are constant in every run and are kept only because
+  synthesis keeps every register. About eight such constant flops sit in
+  that tree.
 
 Release 1.1
 ===========

@@ -4,7 +4,7 @@ Release 2.0: the 153.6 MHz grade
 Release 2.0 runs clk_core at 6.510 ns in release 1.0's die and pins. The plan is
 in the Pterosaur-PIMD specification, section Release 2.0. This record gives the
 paths that failed at the start, the clock offsets, the RTL changes with what
-each gained, the grade's layouts and the closure runs. Runs H0 to H9 belong to
+each gained, the grade's layouts and the closure runs. Runs H0 to H6 belong to
 the grade.
 
 Starting paths (run H0)
@@ -268,3 +268,45 @@ worst hold slack                             +0.086      +0.024     +0.024
 Round 1 removed only whole cells and left the worst path's cell, whose removal
 would have left 0.0299 ns. Round 2 also swaps a cell for a smaller one
 (dlygate4sd2 to buf_1 on 22 paths).
+
+Sign-off (runs S8 to S10)
+-------------------------
+
+S8 ran the whole sign-off of 2.0 on H6 after closure in the working tree: 31
+checks passed and only the record failed, for want of a pimd_153 row. S9 ran
+``make signoff SIGNOFF_FLAGS_2_0=--record`` in a clean checkout of commit
+1d38c99. It rebuilt the 2.0 layout with the same DEF and synthesis netlist as
+H6 (and 1.0's and 1.1's as R4 and X4), passed the grade's own checks (floorplan
+and scan targets, four-state on RTL, synthesis and routed netlists, scan shift
+through four chains of 1,916 and 1,915 flops, the candidate file's per-port
+report, equivalence of the routed netlist with the grade's RTL, the views
+check, the abstract check against 1.0 and the grade's own benches) and ended
+with SIGNOFF PASS pimd_153 (31 checks), recording its figures. S10 ran the
+release bars on S9's build and record: SIGNOFF PASS, 32 checks, nothing open.
+runs/signoff_runs.rst has the excerpts.
+
+The per-port report of the candidate file at 6.510 ns on the routed slow
+extraction (the views' report of S9):
+
+.. code-block:: text
+
+   port   slack_ns  starts  ends  worst path
+   R0        3.074       4    10  u_core.u_candidate_file.r0_index_q[0] -> u_core.u_feeder.centre[4]
+   R1        3.410       4    10  u_core.u_candidate_file.r1_index_q[0] -> u_core.u_peak_unit.r1_data_q[8]
+   R2        2.962       4    12  u_core.u_candidate_file.r2_index_q[0] -> u_core.u_subtract.update_lag[4]
+   R3        0.884       4    40  u_core.u_candidate_file.r3_index_q[0] -> u_core.r3_data_q[0]
+   W0        1.082      65   682  u_core.u_candidate_file.update_index_q[1] -> u_core.u_candidate_file.entry_q[252]
+   W1        1.754      75   640  u_core.u_subtract.update_valid -> u_core.u_candidate_file.entry_q[252]
+
+W0 now counts the file's own look-ahead registers among its starts and ends
+(65 and 682 against 37 and 640 in 1.0). The placed-slack floor of the grade
+(-0.326 ns) was seen to fail once on a bad input: with the floor set to
++0.5 ns, the placed report of H6 ended "placed slack without SRAM reads 0.217 ns
+is under the floor of 0.5 ns" and failed. The grade's utilization window was
+seen to fail the same way, with 1.0's window on H6 ("utilization 56.79% before
+repair lies outside 51.5% to 53.5%").
+
+What was not checked: the extra DRC rules ran in S8 and S9 but not in the
+release run S10; density is not checked; the SRAMs are black boxes in DRC and
+LVS; the RTL check leaves two constant carry-save bits to random cycles; scan
+capture is not timed.

@@ -15,6 +15,22 @@ pimd,setup_slack_ns,1.00222
 pimd,synth_cells,39817
 pimd,timed_endpoints,32172
 pimd,wire_length_um,2.76837e+06
+pimd_153,bench_coarse_cycles,49183
+pimd_153,bench_lanes,2
+pimd_153,cell_area_um2,915283
+pimd_153,coarse_lane_cycles,98366
+pimd_153,core_area_um2,2.8934e+06
+pimd_153,die_area_um2,3.04598e+06
+pimd_153,excepted_endpoints,5950
+pimd_153,exceptions,10
+pimd_153,hold_slack_ns,0.0241
+pimd_153,max_delays_ns,6.51
+pimd_153,period_ns,6.51
+pimd_153,power_mw,50.3766
+pimd_153,setup_slack_ns,0.05113
+pimd_153,synth_cells,44540
+pimd_153,timed_endpoints,36838
+pimd_153,wire_length_um,2.9594e+06
 pimd_eco,bench_coarse_cycles,49182
 pimd_eco,bench_lanes,2
 pimd_eco,cell_area_um2,799593

@@ -471,3 +471,65 @@ path of the logic has more than 0.4 ns. The next tenth of a nanosecond on the
 capture inputs would need either less OCV on the capture registers' clock path
 (they take their clock 0.2 ns before the port budget's late-derated reference)
 or a scan flop with less setup than sg13g2_sdfrbpq_1's 0.33 ns.
+
+Run S9: make signoff of the three releases from a clean checkout
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS_2_0=--record`` in a fresh clone of commit
+1d38c99, with an empty build folder, @S9MIN@ minutes in all. It built the three
+layouts and 1.0's views, then signed off 1.0 and 2.0 side by side and 1.1 after
+1.0. The DEFs of 1.0 and 1.1 equal those of R4 and X4 (and S6), and the 2.0
+DEF and synthesis netlist equal H6's after closure (sha256 of the DEF
+c5c33ff7de1acf83...). Every own check passed on the three layouts. The
+command ended:
+
+.. code-block:: text
+
+   release 1.0: exit 0
+   SIGNOFF PASS pimd: 31 passed; not applicable: frozen, rebuilt, levels
+   release 2.0: exit 0
+   SIGNOFF PASS pimd_153: 31 passed; not applicable: rebuilt, levels, record
+   release 1.1: exit 0
+   @S9_11_LINE@
+
+From the 2.0 run:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 566 s
+   PASS  frozen       4 of 4 items passed, 580 s
+   PASS  power        4 of 4 items passed, 1379 s
+   PASS  mutants      2 of 2 items passed, 1420 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  drc          3 of 3 items passed, 3938 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 3 s
+   N/A   record       (recording)
+
+The 2.0 figures went into ``runs/signoff.csv`` under pimd_153 (16 rows); the
+1.0 and 1.1 rows stand as S6 wrote them, and both runs' record checks passed
+against them. The extra DRC rules ran on all three GDS.
+
+Run S10: the release run of 2.0
+-------------------------------
+
+``signoff run signoff/pimd_153.toml --release`` in the clone of run S9, on its
+build, with ``runs/signoff.csv`` as S9 recorded it. Nothing stands in a
+pending list. It took 18 minutes, beside S9's 1.1 run, and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 658 s
+           note: survivor 1 (all): ...pimd_subtract.sv:568: 'energy[31:16] == energy_floor[31:16]' stuck at 0 ...
+           note: survivor 23 (all): ...pimd_lane.sv:312: ...sum_i_q[21] inverted ... acc_i_clamped_plain ...
+   PASS  drc          3 of 3 items passed, 1070 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 2 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pimd_153: 32 passed; not applicable: rebuilt, levels
+
+A release counts the locked bench alone, so the two survivors that the grade's
+own bench catches show here again, with the bars met (28 of 30, 18 of 20).
