@@ -8,7 +8,7 @@ Release 2.0
 Release 2.0 is the 153.6 MHz grade of release 1.1: the same function, results,
 registers, ID and ports with clk_core at 6.510 ns, in release 1.0's die, pins
 and SRAM rows, so that it drops into the same place in the chip floorplan.
-``make signoff`` in a clean checkout of commit 1d38c99 (run S9, @S9MIN@
+``make signoff`` in a clean checkout of commit 1d38c99 (run S9, 133
 minutes) rebuilt the 1.0 and 1.1 layouts byte for byte and the 2.0 layout
 byte-identical to layout H6, and ended with SIGNOFF PASS for all three
 configurations, 31 checks for 2.0. The release run S10 (``signoff run

@@ -78,8 +78,9 @@ P9    ca925cd    2.0 sign-off: slack, clocks, electrical on   pass: setup +0.051
 C3    597f174    make ci in a fresh clone                     14 passed, 0 failed, 17.6 min (beside run S8)
 S8    ca925cd    whole 2.0 sign-off on H6 in the working tree all pass but the record (no pimd_153 row yet), 84 min;
                                                               signoff_runs.rst
-S9    1d38c99    make signoff in a clean checkout, three      SIGNOFF PASS for 1.0, 1.1 and 2.0 (31, @S9_11@, 31 pass),
-                 releases, 2.0 recorded                       @S9MIN@ min; signoff_runs.rst
+S9    1d38c99    make signoff in a clean checkout, three      SIGNOFF PASS for 1.0, 1.1 and 2.0 (31, 32, 31 pass),
+                 releases, 2.0 recorded                       133 min; signoff_runs.rst
 S10   1d38c99    2.0 sign-off --release on the build of S9    SIGNOFF PASS, 32 pass, nothing open, 18 min;
                                                               signoff_runs.rst
+C4    217abb2    make ci in a fresh clone                     14 passed, 0 failed, 10.6 min (beside S9's 1.1 run)
 ===== ========== ============================================ ====================================================

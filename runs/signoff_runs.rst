@@ -476,7 +476,7 @@ Run S9: make signoff of the three releases from a clean checkout
 ----------------------------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS_2_0=--record`` in a fresh clone of commit
-1d38c99, with an empty build folder, @S9MIN@ minutes in all. It built the three
+1d38c99, with an empty build folder, 133 minutes in all. It built the three
 layouts and 1.0's views, then signed off 1.0 and 2.0 side by side and 1.1 after
 1.0. The DEFs of 1.0 and 1.1 equal those of R4 and X4 (and S6), and the 2.0
 DEF and synthesis netlist equal H6's after closure (sha256 of the DEF
@@ -490,7 +490,7 @@ command ended:
    release 2.0: exit 0
    SIGNOFF PASS pimd_153: 31 passed; not applicable: rebuilt, levels, record
    release 1.1: exit 0
-   @S9_11_LINE@
+   SIGNOFF PASS pimd_eco: 32 passed; not applicable: rebuilt, levels
 
 From the 2.0 run:
 
