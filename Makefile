@@ -191,6 +191,7 @@ LEFS = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(AD
 include flow/views.mk
 include eco/eco.mk
 include grade_153/grade.mk
+include spare/spare.mk
 
 .PHONY: clean clean-flow
 clean: clean-flow clean-views
@@ -202,33 +203,36 @@ clean-flow:
 # Whole sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 
-# Releases 1.0, 1.1 (the ECO on 1.0) and 2.0 (the 153.6 MHz grade): for each,
-# the project's own checks run on the routed layout first, then the sign-off
-# command on every check; all must pass. signoff-1.0, signoff-1.1 and
-# signoff-2.0 sign off one release each. make signoff builds the three layouts
-# and 1.0's views, which the other two compare with, and then runs the three
-# releases two at a time (SIGNOFF_JOBS), each with its log in build/signoff:
-# one sign-off run takes up to about 15 GB during DRC and LVS.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-layouts
+# Releases 1.0, 1.1 (the ECO on 1.0), 2.0 (the 153.6 MHz grade) and 2.1 (2.0
+# with spare cells): for each, the project's own checks run on the routed
+# layout first, then the sign-off command on every check; all must pass.
+# signoff-1.0, signoff-1.1, signoff-2.0 and signoff-2.1 sign off one release
+# each. make signoff builds the four layouts and 1.0's views, which the others
+# compare with, and then runs the releases two at a time (SIGNOFF_JOBS), each
+# with its log in build/signoff: one sign-off run takes up to about 15 GB
+# during DRC and LVS.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-layouts
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command, and
-# SIGNOFF_FLAGS_1_0, _1_1 and _2_0 to one release's. Runs side by side must not
-# record at once, since each rewrites runs/signoff.csv.
+# SIGNOFF_FLAGS_1_0, _1_1, _2_0 and _2_1 to one release's. Runs side by side
+# must not record at once, since each rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2_0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_2_1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUTS ?= signoff-layouts
 signoff: signoff-layouts
 	mkdir -p build/signoff
-	printf '%s\n' 1.0 2.0 1.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
+	printf '%s\n' 1.0 2.0 1.1 2.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
 	    '$(MAKE) --no-print-directory signoff-RELEASE SIGNOFF_LAYOUTS= \
 	    > build/signoff/signoff-RELEASE.log 2>&1; status=$$?; echo "release RELEASE: exit $$status"; \
 	    grep -h "^SIGNOFF " build/signoff/signoff-RELEASE.log; exit $$status'
 
 signoff-layouts: layout
 	$(MAKE) --no-print-directory eco-layout grade-layout
-	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1
+	$(MAKE) --no-print-directory spare-layout
+	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1 SPARE_VIEWS_ONLY=1
 
 signoff-1.0: $(SIGNOFF_LAYOUTS)
 	$(MAKE) check-floorplan check-whitebox
@@ -249,3 +253,10 @@ signoff-2.0: $(SIGNOFF_LAYOUTS)
 	$(MAKE) grade-check-floorplan grade-checks grade-check-views grade-check-abstract grade-test
 	signoff run signoff/pimd_153.toml $(SIGNOFF_FLAGS_2_0) --out build/signoff/pimd_153
 	$(MAKE) grade-report-paths SIGNOFF_OUT=build/signoff/pimd_153
+
+signoff-2.1: $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory spare-views
+	$(MAKE) spare-slack spare-check-except spare-check spare-check-floorplan spare-checks spare-check-views \
+	    spare-check-abstract grade-test
+	signoff run signoff/pimd_spare.toml $(SIGNOFF_FLAGS_2_1) --out build/signoff/pimd_spare
+	$(MAKE) spare-report-paths SIGNOFF_OUT=build/signoff/pimd_spare

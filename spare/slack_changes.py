@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Endpoints whose slack changed between two layouts, from slack tables.
+
+Each argument after the limit is a triple: a label (mode and corner) and the
+tables of the start and the changed layout. Every endpoint whose setup or
+hold slack differs is listed. The check fails when an endpoint loses more
+than the limit, or when an endpoint of the start is missing. With --list
+FILE BOUND first, the endpoints that lost more than BOUND are also written
+to FILE, one a line.
+"""
+import sys
+
+
+def read_table(path):
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["endpoint", "setup_ns", "hold_ns"]:
+            sys.exit(f"{path}: not a slack table")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                sys.exit(f"{path}: unparsed line: {line.rstrip()}")
+            rows[fields[0]] = [None if value == "-" else float(value) for value in fields[1:]]
+    if not rows:
+        sys.exit(f"{path}: no endpoints")
+    return rows
+
+
+def main(limit, triples, list_path=None, list_bound=None):
+    failed = False
+    listed = set()
+    print(f"{'mode and corner':18} {'check':6} {'before':>9} {'after':>9} {'change':>9}  endpoint")
+    for label, before_path, after_path in triples:
+        before = read_table(before_path)
+        after = read_table(after_path)
+        changed = 0
+        worst = 0.0
+        for endpoint, slacks in sorted(before.items()):
+            if endpoint not in after:
+                print(f"{label:18} missing endpoint {endpoint}")
+                failed = True
+                continue
+            for check, old, new in zip(("setup", "hold"), slacks, after[endpoint]):
+                if old is None and new is None:
+                    continue
+                if old is None or new is None:
+                    print(f"{label:18} {check:6} {old!s:>9} {new!s:>9}            {endpoint}")
+                    failed = True
+                    continue
+                change = new - old
+                if abs(change) < 0.00005:
+                    continue
+                changed += 1
+                worst = min(worst, change)
+                print(f"{label:18} {check:6} {old:9.4f} {new:9.4f} {change:+9.4f}  {endpoint}")
+                if change < -limit:
+                    failed = True
+                if list_bound is not None and change < -list_bound:
+                    listed.add(endpoint)
+        added = sorted(set(after) - set(before))
+        print(f"{label}: {len(before)} endpoints, {changed} slacks changed, worst change "
+              f"{worst:+.4f} ns, {len(added)} new endpoints")
+    if list_path is not None:
+        with open(list_path, "w") as out:
+            for endpoint in sorted(listed):
+                out.write(endpoint + "\n")
+    if failed:
+        print(f"SLACK CHANGES FAIL: an endpoint lost more than {limit} ns or is missing")
+        return 1
+    print(f"SLACK CHANGES PASS: no endpoint lost more than {limit} ns")
+    return 0
+
+
+if __name__ == "__main__":
+    arguments = sys.argv[1:]
+    list_path = list_bound = None
+    if arguments[:1] == ["--list"]:
+        list_path, list_bound = arguments[1], float(arguments[2])
+        arguments = arguments[3:]
+    if len(arguments) < 4 or (len(arguments) - 1) % 3:
+        sys.exit("usage: slack_changes.py [--list FILE BOUND_NS] LIMIT_NS LABEL BEFORE AFTER [...]")
+    sys.exit(main(float(arguments[0]),
+                  [tuple(arguments[i:i + 3]) for i in range(1, len(arguments), 3)], list_path, list_bound))
