@@ -383,14 +383,23 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Spare flops (instances named spare_*) are counted apart, since they must
+# stay off every chain.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops $inst
+        } else {
+            incr scan_flops
+        }
     }
 }
+set all_flops [expr {$scan_flops + [llength $spare_flops]}]
 set lengths {}
 set stitched 0
+set spares_stitched 0
 for {set chain 0} {$chain < 4} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -431,7 +440,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
                 set last [$object getName]
                 set net [[$object findITerm Q] getNet]
                 incr length
-                if {$length > $scan_flops} {
+                if {[string match spare_* $last]} {
+                    lappend misses "spare flop $last is on chain $chain"
+                    incr spares_stitched
+                }
+                if {$length > $all_flops} {
                     lappend misses "chain $chain loops"
                     break
                 }
@@ -454,9 +467,44 @@ if {[llength $lengths] == 4} {
         lappend misses "chains differ by $spread flops"
     }
 }
-if {$stitched != $scan_flops} {
-    lappend misses "chains hold $stitched of $scan_flops scan flops"
+if {$stitched - $spares_stitched != $scan_flops} {
+    lappend misses "chains hold [expr {$stitched - $spares_stitched}] of $scan_flops scan flops"
 }
+
+# Spare flops
+# Every input must sit on a net that a tie cell drives and nothing else.
+proc tie_driven {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    return [regexp {^sg13g2_tie(lo|hi)$} [[[[lindex $drivers 0] getInst] getMaster] getName]]
+}
+set untied 0
+foreach inst $spare_flops {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![tie_driven [$iterm getNet]]} {
+            incr untied
+            if {$untied <= 5} {
+                lappend misses "spare flop [$inst getName] has [$mterm getName] not tied to a tie cell"
+            }
+        }
+    }
+}
+if {$untied > 5} {
+    lappend misses "... [expr {$untied - 5}] more spare flop inputs not tied"
+}
+lappend results "spare flops [llength $spare_flops], $spares_stitched on a chain, $untied inputs not tied"
 
 # Verdict
 puts [join $results \n]

@@ -12,6 +12,13 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$", re.S)
 REPORT_LINE = re.compile(r"^chain (\d+): (\d+) flops")
 
+# Inputs of the kit's scan flops, since the netlist leaves out unconnected pins
+SCAN_FLOP_INPUTS = {
+    "sg13g2_sdfbbp": ("CLK", "D", "RESET_B", "SCD", "SCE", "SET_B"),
+    "sg13g2_sdfrbp": ("CLK", "D", "RESET_B", "SCD", "SCE"),
+    "sg13g2_sdfrbpq": ("CLK", "D", "RESET_B", "SCD", "SCE"),
+}
+
 
 def clean(name):
     return name[1:] if name.startswith("\\") else name
@@ -82,6 +89,17 @@ def trace(chain, instances, drivers, aliases):
             return None, f"{name} ({cell}) has its scan input unconnected"
 
 
+def tie_driven(net, instances, drivers, aliases):
+    """True if the net comes from a tie cell alone."""
+    if net is None:
+        return False
+    while net in aliases:
+        net = aliases[net]
+    driven = drivers.get(net, [])
+    return len(driven) == 1 and instances[driven[0][0]][0] in ("sg13g2_tielo", "sg13g2_tiehi")
+
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -92,7 +110,9 @@ def main():
     args = parser.parse_args()
 
     instances, drivers, aliases = read_netlist(args.netlist)
-    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf")}
+    all_scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf")}
+    spare_flops = sorted(name for name in all_scan_flops if name.startswith("spare_"))
+    scan_flops = all_scan_flops - set(spare_flops)
     plain_flops = sorted(name for name, (cell, _) in instances.items() if re.match(r"sg13g2_df", cell))
 
     misses = []
@@ -110,6 +130,8 @@ def main():
         inverters = [name for kind, name in elements if kind == "inverter"]
         for name in flops:
             on_chain[name] += 1
+            if name.startswith("spare_"):
+                misses.append(f"chain {chain}: spare flop {name} is stitched in")
         lengths.append(len(flops))
         ends = f"{flops[0]} .. {flops[-1]}" if flops else "(none)"
         print(f"{chain:>5}  {len(flops):>6}  {len(latches):>7}  {len(inverters):>9}  {ends}")
@@ -128,7 +150,24 @@ def main():
         misses.append(f"{len(twice)} flops on more than one chain, e.g. {twice[0]}")
     if plain_flops:
         misses.append(f"{len(plain_flops)} flops without scan, e.g. {plain_flops[0]}")
-    print(f"scan flops in the netlist: {len(scan_flops)}, on chains: {len(on_chain)}")
+    stitched_spares = [name for name in spare_flops if name in on_chain]
+    print(f"scan flops in the netlist: {len(scan_flops)}, on chains: {len(on_chain) - len(stitched_spares)}")
+
+    # Spare flops, every input tied
+    untied = []
+    for name in spare_flops:
+        cell, pins = instances[name]
+        inputs = SCAN_FLOP_INPUTS.get(re.sub(r"_\d+$", "", cell))
+        if inputs is None:
+            misses.append(f"spare flop {name} is a {cell}, whose inputs are not known here")
+            continue
+        untied += [(name, pin) for pin in inputs if not tie_driven(pins.get(pin), instances, drivers, aliases)]
+    for name, pin in untied[:5]:
+        misses.append(f"spare flop {name} has {pin} not tied to a tie cell")
+    if len(untied) > 5:
+        misses.append(f"... {len(untied) - 5} more spare flop inputs not tied")
+    print(f"spare flops in the netlist: {len(spare_flops)}, on chains: {len(stitched_spares)}, "
+          f"inputs not tied: {len(untied)}")
 
     # Stitching report
     if args.report:
