@@ -262,8 +262,20 @@ if os.environ.get("IMAGE_MARKED"):
     with open(os.environ["IMAGE_MARKED"]) as file:
         marked = [line.strip() for line in file if line.strip() in cells]
 
+# With IMAGE_SPARE_GROUPS set, each group of spare cells (instances named
+# spare_<group>_<cell>) is marked by a ring at its centroid, as in the release
+# 2.1 picture.
+GROUP_MARK = ("spare cell groups of release 2.1", "#000000")
+spare_groups = collections.defaultdict(list)
+if os.environ.get("IMAGE_SPARE_GROUPS"):
+    for name, cell in cells.items():
+        match = re.match(r"spare_(g\d+)_", name)
+        if match:
+            spare_groups[match.group(1)].append(cell["box"])
+
 # Legend columns as many as fit, each as wide as its widest entry
-legend_entries = [(label, colour) for prefix, label, colour in UNITS] + [OTHER] + ([MARK] if marked else [])
+legend_entries = [(label, colour) for prefix, label, colour in UNITS] + [OTHER] + ([MARK] if marked else []) \
+    + ([GROUP_MARK] if spare_groups else [])
 swatch = 12
 for columns in range(len(legend_entries), 0, -1):
     widths = [max(metrics.horizontalAdvance(label) + swatch + 24
@@ -337,6 +349,15 @@ for name in srams:
 for name in marked:
     centre = rect_px(cells[name]["box"]).center()
     painter.fillRect(pya.QRectF(centre.x - 1.5, centre.y - 1.5, 3, 3), pya.QColor(MARK[1]))
+
+for group, boxes in sorted(spare_groups.items()):
+    x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+    y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+    centre = pya.QPointF(*to_px(x, y))
+    painter.setPen(pya.QPen(pya.QBrush(pya.QColor("#ffffff")), 3.5))
+    painter.drawEllipse(centre, 5, 5)
+    painter.setPen(pya.QPen(pya.QBrush(pya.QColor(GROUP_MARK[1])), 1.8))
+    painter.drawEllipse(centre, 5, 5)
 
 
 # Pin groups

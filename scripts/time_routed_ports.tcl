@@ -14,6 +14,7 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set section ""
 set unannotated 0
+set open_outputs 0
 foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
         if {$section ne "unannotated" && $count} {
@@ -25,6 +26,12 @@ foreach line [split $annotation \n] {
     if {$name eq ""} {
         continue
     }
+    # The spare cells of release 2.1 leave their outputs open, with no net to extract.
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+        incr open_outputs
+        continue
+    }
     set net [get_nets -quiet $name]
     if {![llength [get_ports -quiet $name]] || $net eq "" || [llength [get_pins -quiet -of_objects $net]]} {
         error "$name has no parasitics in $::env(VIEWS_SPEF)"
@@ -34,7 +41,7 @@ foreach line [split $annotation \n] {
 if {$section eq ""} {
     error "no parasitic annotation report"
 }
-puts "parasitics: every loaded net annotated, $unannotated unloaded ports without"
+puts "parasitics: every loaded net annotated, $unannotated unloaded ports without[expr {$open_outputs ? ", $open_outputs open outputs" : ""}]"
 
 # Constraints of the model's mode
 # Clocks, case analysis, derates and loads come from the SDC that the models

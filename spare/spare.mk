@@ -244,3 +244,11 @@ $(SPARE_VIEWS)/spare_map/%.tsv: $(VIEWS_DB) $(SPARE_VIEWS)/pimd_%.spef spare/spa
 
 $(SPARE_MAP): $(SPARE_VIEWS)/spare_map/slow.tsv $(SPARE_VIEWS)/spare_map/fast.tsv spare/spare_map.py
 	python3 spare/spare_map.py $(VIEWS_DB) $(SPARE_VIEWS)/spare_map/slow.tsv $(SPARE_VIEWS)/spare_map/fast.tsv $@
+
+# Picture of the 2.1 layout with the spare groups marked
+.PHONY: spare-image
+spare-image: $(SPARE_WORK)/pimd.png
+
+$(SPARE_WORK)/pimd.png: $(SPARE_RESULTS)/6_final.odb flow/image.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_RESULTS)/6_final.def LEF_FILES="$(LEFS)" IMAGE=$@ \
+	    IMAGE_SPARE_GROUPS=1 $(KLAYOUT) -z -nc -rx -r flow/image.py
