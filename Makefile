@@ -256,7 +256,7 @@ signoff-2.0: $(SIGNOFF_LAYOUTS)
 
 signoff-2.1: $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory spare-views
-	$(MAKE) spare-slack spare-check-except spare-check spare-check-floorplan spare-checks spare-check-views \
+	$(MAKE) spare-slack spare-check-nets spare-check-except spare-check spare-check-floorplan spare-checks spare-check-views \
 	    spare-check-abstract grade-test
 	signoff run signoff/pimd_spare.toml $(SIGNOFF_FLAGS_2_1) --out build/signoff/pimd_spare
 	$(MAKE) spare-report-paths SIGNOFF_OUT=build/signoff/pimd_spare

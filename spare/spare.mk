@@ -89,6 +89,12 @@ $(SPARE_FIRST)/keep_apart.txt: $(SPARE_FIRST)/path_nets.tsv spare/keep_apart.py
 	python3 spare/keep_apart.py $< $(SPARE_SLACK)/start_slow.spef $(SPARE_SLACK)/first_slow.spef \
 	    $(SPARE_KEEP_GROWTH_FF) $@
 
+# 2.0's nets keep their wiring word for word in the 2.1 DEF.
+.PHONY: spare-check-nets
+SPARE_NETS_DEF ?= $(SPARE_RESULTS)/6_final.def
+spare-check-nets: $(SPARE_RESULTS)/6_final.odb spare/compare_nets.py
+	python3 spare/compare_nets.py $(SPARE_START).def $(SPARE_NETS_DEF) '$(SPARE_TIE_NETS)'
+
 # The frozen exceptions of signoff/pimd_spare.toml are the stage's record.
 spare-check-except: $(SPARE_STAGE)/placed.odb
 	python3 -c 'import sys, tomllib; listed = tomllib.load(open("signoff/pimd_spare.toml", "rb"))["frozen"]["except"]; \

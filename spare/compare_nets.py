@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""2.0's nets in the 2.1 DEF, entry for entry.
+
+Every net of the start DEF must stand in the changed DEF with the same
+connections and wiring, word for word. Nets that only the changed DEF has
+must match the tie-net pattern.
+"""
+import re
+import sys
+
+
+def nets(path):
+    entries = {}
+    current = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words[:1] == ["-"]:
+                current = words[1]
+                entries[current] = []
+            if current is not None:
+                entries[current].extend(words)
+    if not entries:
+        sys.exit(f"{path}: no NETS section")
+    return entries
+
+
+def main(start_path, changed_path, new_pattern):
+    start = nets(start_path)
+    changed = nets(changed_path)
+    pattern = re.compile(new_pattern)
+    differ = [name for name, words in start.items() if changed.get(name) != words]
+    added = [name for name in changed if name not in start]
+    stray = [name for name in added if not pattern.fullmatch(name)]
+    print(f"{len(start)} nets of the start, {len(differ)} of them changed or missing; "
+          f"{len(added)} nets added, {len(stray)} of them not tie nets")
+    for name in (differ + stray)[:10]:
+        print(f"  {name}")
+    if differ or stray:
+        print("NET CHECK FAIL")
+        return 1
+    print("NET CHECK PASS: every net of the start is unchanged")
+    return 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        sys.exit("usage: compare_nets.py START_DEF CHANGED_DEF NEW_NET_REGEX")
+    sys.exit(main(*sys.argv[1:]))
