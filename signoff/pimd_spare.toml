@@ -98,7 +98,10 @@ except = [
 ]
 
 # Size of the change, from the derived plan (doc/plan.rst, release 2.1): 63
-# groups of 19 cells, and no 2.0 cell or net touched
+# groups of 19 cells, and no 2.0 cell or net touched. The nets rerouted are
+# the nets whose wiring differs from the start, new nets included, so they are
+# the 315 tie nets (63 groups of five); make spare-check-nets holds every 2.0
+# net's wiring to the start, word for word.
 [[goal]]
 figure = "cells_added"
 max = 1197
@@ -117,7 +120,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 315
 
 # The grade's own runs beside the locked bench, as for release 2.0
 [[extra_bench]]
@@ -126,12 +129,13 @@ files = ["tb/pimd_tb_pkg.sv", "tb/pimd_grade_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=late_source", "+test=velocity_held", "+test=floor_low_half", "+test=odd_lag_clamp"]
 
-# The 2.1 abstract is 1.0's, so a moved pin fails the abstract check.
+# The 2.1 abstract is 1.0's, so a moved pin fails the abstract check. The
+# 2.1 abstract lists the supply pins first, so the fault moves a VDD strap.
 [[fault]]
 name = "spare_abstract_moved_pin"
 build = "python3 tests/faults/move_pin.py build/views_2_1/pimd.lef"
 command = "make spare-check-abstract"
-says = "ABSTRACT DIFFERS: pin apb_paddr[0]: shapes"
+says = "ABSTRACT DIFFERS: pin VDD: shapes"
 needs = ["build/views/pimd.lef", "build/views_2_1/pimd.lef"]
 
 # The floorplan and scan check counts the spare flops apart and fails on one
