@@ -6,7 +6,8 @@ The plan was reviewed before design work by readers who had no part in it, and
 again once its details were settled. Each row below is a fault shown with a
 concrete case (DR rows from the first review, R2 rows from the second, F rows
 from the layout flow, C rows from reading the first signed-off layout, V
-from the hand-off views and G from the review of the 153.6 MHz grade's plan),
+from the hand-off views, G from the review of the 153.6 MHz grade's plan and
+S from the review of the spare cells of release 2.1),
 with the fix and what covers it. No requirement was eased.
 
 .. list-table::
@@ -371,3 +372,68 @@ with the fix and what covers it. No requirement was eased.
        off.
      - README and the pending list
      - no target missed, nothing pending
+   * - S-1
+     - The tree's leaves are built with a cluster size of 8, the kit's fanout
+       limit, which sign-off applies to clock nets. In the 1.1 ECO both new
+       flops found their nearest leaf full and got a new twin leaf buffer. A
+       metal-only change that hangs a spare flop on the nearest leaf gives it
+       nine loads, and cannot add a buffer. Leaves behind the unit clock gates
+       or the SRAM read registers' late leaves (0.4 ns late) would clock it
+       wrongly or eat its hold.
+     - high
+     - Each group holds a clock buffer of the tree's leaf cell (sg13g2_buf_4)
+       with its input tied. The spare map gives, for each group, the nearest
+       clk_core and pclk nets ahead of every clock gate with fewer than eight
+       loads, neither a capture register's leaf nor a late read-register
+       leaf, with their latency at both corners, and the nearest reset and
+       scan-enable nets with a free slot.
+     - the spare map (build/views_2_1/pimd_spare_map.tsv, spare/spare_map.tcl,
+       fails on a layout without groups); the mix in Pterosaur-PIMD
+       specification, section Release 2.1; the spare check
+     - passes: every leaf of clk_core has eight loads, so the map names
+       free nets a level up, 0.2 to 0.3 ns ahead of the registers' mean
+       (integration notes of 2.1)
+   * - S-2
+     - "Stitch into the nearest chain": a change that uses both flops of a
+       group next to a 1,916-flop chain makes it 1,918 against 1,915, which
+       the floorplan and scan check fails (spread over 2, as the 1.1 layout
+       X3 did). A spare flop on pclk stitched beside a clk_core flop needs a
+       lockup latch that no group holds.
+     - medium
+     - The rule is the shortest chain, next to a flop of the same clock
+       domain. The spare map lists each group's nearest stitch point of each
+       chain in each domain, with the chain's length.
+     - the spare map; the floorplan and scan check on 2.1
+       (make spare-check-floorplan)
+     - passes (chains 1,916, 1,915, 1,916, 1,915; only chain 0 holds pclk
+       flops)
+   * - S-3
+     - The floorplan and scan check counts every scan-flop instance and fails
+       when the chains hold fewer: with the spare flops it reports the chains
+       holding 7,662 of 7,792 scan flops and fails. The scan shift check has
+       a like count of scan flops on no chain.
+     - medium
+     - Both checks count the spare flops (instances named spare_*) apart,
+       and fail if one is on a chain or has an input that no tie cell drives.
+     - make spare-check-floorplan and the scan shift check of make
+       spare-checks on 2.1; faults spare_flop_on_chain and the fault scripts
+       spare_flop_on_chain and spare_input_floating, seen to fail both checks
+       (runs/spare_21.rst)
+     - passes (126 spare flops, none on a chain, none untied)
+   * - S-4
+     - An incremental route also moves neighbouring wires and clock trunks
+       whatever their wire type, and the frozen clock-tree item compares
+       cells, places and sinks, not wires. A group just east of the capture
+       strip could move the capture registers' clock branch, where the
+       fast-corner hold margin is 0.024 ns, and still pass the frozen check.
+     - medium
+     - Only the tie nets are routed, in a session from the DEF with every 2.0
+       net held as special wiring, and their wiring is spliced into the
+       placed DEF. No group goes into the capture strip. The goal on nets
+       rerouted holds 2.0's own nets unchanged.
+     - the frozen goals of pimd_spare; make spare-check-nets, which compares
+       every 2.0 net's DEF entry with 2.1's (seen to fail on a net moved by
+       one track); the report of every endpoint whose slack changed (make
+       spare-slack), none by more than 10 ps
+     - passes (2.0's 54,034 nets word for word the same; worst change
+       -9.7 ps, run SP6)

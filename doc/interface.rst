@@ -1249,7 +1249,10 @@ die, pins and abstract. It differs from 1.1 in these points only:
      - build/views_2_0, the same file names; timing models at 6.510 ns
 
 Software must program VELOCITY for the sample period it runs at: with 1,073 on
-a 153.6 MHz part every distance reads 25% long. A measurement at 153.6 MHz
+a 153.6 MHz part every distance reads 25% long. The 1.x bench cases program
+1,074 (0x432), one above the millimetre value, so their distances read 0.05%
+long. The block multiplies lag by whatever value is programmed, and the cases
+check that product. A measurement at 153.6 MHz
 takes about a fifth less time than at 122.88 MHz, so a driver that waits a
 fixed time for DONE may keep its 1.1 value.
 
@@ -1357,3 +1360,108 @@ setup at the slow corner and +0.024 ns of hold at the fast corner against the
 than 5.29 ns, or earlier than the clk_core edge, breaks the grade.
 
 Everything else in the integration notes above holds for 2.0 as for 1.1.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with 63 groups of spare cells in its free sites, for
+later changes in the metal and via layers alone. Registers, ID, ports, timing
+and function are 2.0's, and so is everything in this document. The hand-off
+views are 2.0's set, built from the 2.1 layout in build/views_2_1 under the
+same names, plus the spare map (pimd_spare_map.tsv).
+
+Each group holds two scan flops with reset (sg13g2_sdfrbpq_1), a clock buffer
+of the tree's leaf cell (sg13g2_buf_4), a buffer (sg13g2_buf_4), a 2:1 mux, two
+NAND2, two NOR2, an XOR2, an a21oi, an o21ai, two inverters and its own four
+tie-low and one tie-high cells. Every instance is named
+``spare_<group>_<cell>``, for example ``spare_g17_flop_0``, and every tie net
+``spare_<group>_low_<n>`` or ``spare_<group>_high_<n>``. Each input is tied
+(RESET_B high, all others low) and each output is open, so a spare gate's
+output is constant and a spare flop's output is unknown from power-up.
+
+Spare map
+---------
+
+The spare map is written from the routed database, one corner to a session, by
+``make views`` (spare/spare_map.tcl and spare/spare_map.py). It has one row for
+each item of each group. Distances are measured from the group's centroid
+along x and y, as the new wires will run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - item
+     - row
+   * - cell
+     - a spare cell: name, master and place
+   * - centroid
+     - the group's centroid and the distance to its farthest cell
+   * - unit
+     - the nearest unit and its nearest cell
+   * - clock
+     - for clk_core and for pclk, the nearest clock net ahead of every clock
+       gate with fewer than eight loads, neither a capture register's leaf nor
+       an SRAM read register's late leaf: its driver, loads, and latency (the
+       mean arrival at its loads) at the slow and fast corners
+   * - reset
+     - for each clock domain, the nearest net into flops' RESET_B with fewer
+       than eight loads
+   * - scan_enable
+     - the nearest net into flops' SCE with fewer than eight loads
+   * - stitch_0 to stitch_3
+     - for each chain and each clock domain, the chain's nearest flop of that
+       domain that is not a synchronizer's, and the chain's length
+
+The file's header names the database and its checksum, the chain lengths and
+the mean clock arrival of each clock's registers at both corners, against which
+a listed net's latency is read.
+
+Making a metal-only change
+--------------------------
+
+A change picks the group nearest the logic it changes and uses the group's
+cells in place of new ones. The base layers stay as they are, and the change is
+made and routed in the metal and via layers.
+
+1. Gates: move each used input off its tie net onto the new logic, and leave
+   the unused inputs tied. A tie net that loses all its loads stays with its
+   tie cell.
+2. Clock of a spare flop: connect its CLK to the group's ``clock`` net of its
+   domain from the map, whose latency says how far the flop is from the
+   registers' mean (the clk_core nets with a free slot lie one level up the
+   tree, 0.2 to 0.3 ns ahead of the leaves). Where that is too early or too
+   far, move two or more loads of the nearest full leaf onto the group's clock
+   buffer, whose input joins that leaf's parent net, and hang the flop on the
+   buffer. A flop never goes behind a clock gate it does not belong to, and
+   never on a capture register's leaf or an SRAM read register's late leaf.
+3. Reset: connect RESET_B to the group's ``reset`` net of the flop's domain,
+   or keep it tied high for a flop without reset.
+4. Scan: stitch the flop into the shortest chain right after that chain's
+   ``stitch`` flop of the same domain. The net from the stitch flop's Q to the
+   next element's SCD is cut there: the stitch flop's Q then drives the spare
+   flop's SCD, and the spare flop's Q drives that next SCD. The chains stay
+   within two flops of each other and no lockup latch is needed. Its SCE goes to the ``scan_enable`` net,
+   or, where that is far, to the nearest scan-enable net through the group's
+   buffer, with two of that net's loads moved onto the buffer so that neither
+   net passes eight loads.
+5. Re-time the changed layout at both corners, run the floorplan and scan
+   check (which then counts the used flop on its chain and no longer as a
+   spare) and the scan shift check, and prove the routed netlist equal to the
+   changed RTL.
+
+Integration notes of 2.1
+------------------------
+
+The die, pins, supply straps, keep-outs and layers are 1.0's, and the 2.1
+abstract equals 1.0's in size and pins (make spare-check-abstract, and
+sign-off's frozen check of ports, pins, pin order, outline, placement and the
+clock tree against the routed 2.0 layout). Every 2.0 cell stands where it stood
+with its size, every 2.0 net keeps its wiring, and the spare cells take free
+sites only, none in the capture strip. Clock insertion and the timing of every
+port are 2.0's within the 10 ps that the tie wires may cost: the worst endpoint
+loses 9.7 ps of setup at the slow corner and 2.7 ps at the fast corner against
+2.0 (run SP6), and the capture inputs' figures are given in runs/spare_21.rst.
+Power changes only by the spares' leakage.
+
+Everything else in the integration notes of 2.0 holds for 2.1.

@@ -628,7 +628,12 @@ otherwise the next round starts.
 
 The velocity constant sets the distance unit. For a feeder with velocity factor
 0.88, one sample of round-trip delay is 0.88 * c * 8.138 ns / 2 = 1.073 m, so a
-velocity of 1,073 reports millimetres, and lag 500 reads 536,500.
+velocity of 1,073 reports millimetres, and lag 500 reads 536,500. The bench
+cases of 1.0 and 1.1 (tests/cases) program 1,074 (0x432) instead, so their
+distances read 0.05% longer than millimetres (1,073.47 exactly): lag 500
+reads 537,000. The distance is the product of lag and VELOCITY
+whatever value is programmed, and the model and the bench use the same value,
+so the cases check the product exactly. The grade's cases program 859.
 
 
 Memories
@@ -1447,3 +1452,171 @@ point of that and under 60% with repair. The placed slack at the slow corner,
 with scan flops, clock gates, OCV and uncertainty in and without the SRAM reads
 (whose skew comes only with the tree), must lie within 5% of the period
 (-0.326 ns). CI holds the grade's placement to it.
+
+Release 2.1: spare cells in the 153.6 MHz grade
+===============================================
+
+Release 2.0 holds no spare cells, so a later change to its function would need
+new base layers. Release 2.1 is the routed 2.0 database with groups of spare
+cells in its free sites, so that such a change can be made in the metal and
+via layers alone. Its function, registers, ID, ports, pins, timing and
+abstract are 2.0's. No 2.0 cell moves or changes size and 2.0's own wiring is
+kept as it is. The sources and RTL are 2.0's, so 2.1 has no patch of its own.
+
+Group mix
+---------
+
+The 1.1 ECO is our measure of a small change to control logic. It changed 38
+register inputs and one output port and added 225 cells: 3 scan flops, 57
+inverters, 43 two-input NAND and NOR gates, 35 a22oi (two-way selects), 19
+a21oi, o21ai and a21o, 23 buffers from repair and 45 other gates of three and
+four inputs. That is about five gates a changed bit, mostly inverters,
+two-input gates and AND-OR gates, and the three- and four-input ones can be
+built from two levels of the two-input ones.
+
+A group is sized for a change of one or two register bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - new register bits, the design's own scan flop with reset
+   * - sg13g2_buf_4
+     - 1
+     - clock buffer: the tree's leaf cell, to split a full leaf (S-1)
+   * - sg13g2_mux2_1
+     - 1
+     - a select, in place of the ECO's a22oi pairs
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - enables and decodes, and wider gates in two levels
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - sg13g2_xor2_1
+     - 1
+     - a compare or a toggle
+   * - sg13g2_inv_1
+     - 2
+     - polarity
+   * - sg13g2_buf_4
+     - 1
+     - a long wire or a fanout
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 4 and 1
+     - the group's own ties
+
+The 14 gates and flops have 33 inputs. Reset (RESET_B) is tied high and every
+other input (data, select, scan enable, clock and the clock buffer's input)
+low, so 31 inputs take four tie-low cells and two take one tie-high cell, none
+over the eight loads that the kit's fanout limit allows. Outputs are left open.
+The group is 19 cells, 74.88 um of row and 283.0 um2.
+
+The spare flops are on no scan chain and off the clock tree, so 2.0's chains
+(1,916, 1,915, 1,916 and 1,915 flops) and tree stay as they are. Their state
+after power-up is unknown, which does no harm while they drive nothing.
+
+Pitch and count
+---------------
+
+The core is cut into 200 um tiles from its lower left corner, and each tile
+into four 100 um subtiles. A subtile with at least 1,000 um2 of cells, half of
+them from the APB register file, the sequencer or the peak unit, where register
+and control changes land, is a dense tile and gets a group at its centre. The
+other subtiles of a tile share one group at the tile's centre if at least half
+of the tile (as far as it lies in the core) is outside the macros and their
+halos. The cells of tiles that are mostly macro are reached from the tiles
+beside them, and a cell that no group reaches gets a group of its own.
+
+Every point of a tile lies within 141 um of its centre, and every point of a
+subtile within 71 um. A group lands off the centre where the centre lies in a
+macro, a halo or the capture strip, and its cells spread over the free sites
+around it, so the project's spare check allows 200 um and 100 um from every
+standard cell to the centroid of the nearest full group.
+
+On the 2.0 layout this gives 15 dense tiles, 47 tiles with a group and one
+group for a cell in the south-east corner: 63 groups and 1,197 cells. That is
+2.2% of 2.0's 53,559 placed cells and 17,832 um2, 0.62% of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - check
+     - limit
+     - 2.0
+     - 2.1
+   * - utilization before repair (the grade's window)
+     - 55.8% to 57.8%
+     - 57.02%
+     - 57.57%
+   * - utilization of every cell but fill
+     - 60.0%
+     - 59.28%
+     - 59.90%
+   * - placed cells
+     - 66,000
+     - 53,559
+     - 54,756
+   * - farthest standard cell from a group
+     - 200 um
+     - --
+     - 154.6 um
+   * - farthest cell of a dense tile from a group
+     - 100 um
+     - --
+     - 77.7 um
+
+The window leaves room for 73 groups, so the count sits 10 groups below it.
+
+The spare stage
+---------------
+
+The groups go in by a scripted stage on 2.0's database after its closure
+(spare/spare.mk, spare/place_spares.tcl). It finds every free site by query:
+a site holding nothing or only fill, outside every macro halo, every placement
+blockage (the soft ones at the channel mouths too, since they bind only the
+placer) and the capture strip. The capture strip is the box from the core's
+west edge to the capture registers, over the read capture pins and the
+registers (x 20.16 to 56.16 um, y 360.68 to 1,024.38 um). A free site must
+also be clear of 2.0's Metal1 wiring, and each signal pin of a cell placed
+there needs a Metal2 track over it that no 2.0 wire holds in that row, since
+the router may not move 2.0's wires to reach it.
+
+Each cell of a group goes to the free place nearest the group's point,
+counting 1 um more for each 2.0 wire on Metal2 or Metal3 over it. The 33 tied
+inputs are then taken eight at a time in order along the rows, and each batch
+gets its tie cell at its centroid. Fill under a spare is removed, the gaps are
+filled again, and each cell is named ``spare_<group>_<cell>``. The stage's
+record lists every cell with its place and the fill it displaced.
+
+Only the tie nets are routed (spare/route_ties.tcl). The router also moves
+neighbouring wires and clock trunks in an incremental route, whatever their
+wire type, so the tie nets are routed in a session of their own opened from the
+placed DEF, in which every 2.0 net is held as special wiring with exactly its
+shapes. Their wiring is then spliced into the placed DEF, and the flow's final
+report and GDS steps run on the result. Every 2.0 net keeps its wiring word for
+word (the stage compares the two DEFs).
+
+Effect on timing
+----------------
+
+A tie wire runs beside and across 2.0 wires and adds coupling to them. No 2.0
+endpoint may lose more than 10 ps of setup or hold slack, and weak gates with
+slow inputs lose about 10 ps for 0.7 fF. The tie nets therefore keep three
+times the usual spacing, run on Metal2 and Metal3 only, and are kept short by
+the tie placement above, and the stage places and routes in two rounds. The
+first round is timed against 2.0, and the 2.0 nets on the worst paths of its
+endpoints that lost more than 7 ps, whose capacitance grew by 0.2 fF or more,
+are kept 5 um away from every spare cell in the second round. The second
+round's layout is release 2.1.
+
+Both layouts are extracted at each RC corner and timed one corner and one mode
+to a session, as sign-off times them. Of 18,421 endpoints the worst loses
+9.7 ps of setup at the slow corner and 2.7 ps at the fast one (run SP6). Static
+IR drop and power change only by the spares' leakage.
