@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""2.0's nets in the 2.1 DEF, entry for entry.
-
-Every net of the start DEF must stand in the changed DEF with the same
-connections and wiring, word for word. Nets that only the changed DEF has
-must match the tie-net pattern.
-"""
+"""Nets of a start DEF against a changed DEF, entry for entry."""
 import re
 import sys
 

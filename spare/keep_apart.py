@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Nets that the tie wires must keep away from in the second routing round.
-
-The first round's endpoints that lost more than a bound are traced to the nets
-on their worst paths (spare/path_nets.tcl). Of those, the nets whose
-capacitance grew between the start and the first round are written out, one a
-line. A parasitics file maps names to indices and gives each net's total.
-"""
+"""Path nets whose capacitance grew, for the spare groups' second round."""
 import sys
 
 

@@ -1,5 +1,4 @@
 # Nets on the worst setup and hold paths of some endpoints, one corner
-# Writes each net with the driver pin that starts its stage.
 
 set corner $::env(SLACK_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {

@@ -1,12 +1,4 @@
 # Spare cell groups in the free sites of the routed 2.0 grade
-#
-# Each group is the mix of spare/spare.mk at a target point from the grid of
-# doc/plan.rst. Its cells go into the free sites nearest the point, where a
-# free site holds nothing or only fill, and lies outside macro halos, every
-# blockage (soft ones too, since they bind only the placer) and the capture
-# strip. Fill under a spare is removed and the gaps are filled again. No 2.0
-# cell moves. Every input is tied in the group and the record of what was
-# added goes to SPARE_RECORD_DIR.
 
 read_db $::env(SPARE_START_DB)
 set block [ord::get_db_block]
@@ -417,12 +409,11 @@ foreach slot $slots {
 
 # Grid of target points
 # The core is cut into 200 um tiles, each into four 100 um subtiles. A subtile
-# where the APB register file, the sequencer or the peak unit hold a third of
+# where the APB register file, the sequencer or the peak unit hold half of
 # the cell area gets a group of its own at its centre. The other subtiles of
-# a tile share one group at the tile's centre, if at least
-# half of the tile (as far as it lies in the core) is outside the macros and
-# their halos. Cells of a tile
-# that is mostly macro are left to the groups of the tiles beside it.
+# a tile share one group at the tile's centre, if at least half of the tile
+# (as far as it lies in the core) is outside the macros and their halos.
+# Cells of a tile that is mostly macro are left to the groups beside it.
 set fine_pitch [expr {100 * $dbu}]
 set coarse_pitch [expr {200 * $dbu}]
 set dense_patterns {u_apb_regs.* u_core.u_sequencer.* u_core.u_peak_unit.*}

@@ -1,10 +1,4 @@
 # Routing of the spare groups' tie nets, with every 2.0 net held
-#
-# The router also moves the wires of nets next to the ones it routes, clock
-# trunks included, whatever their wire type. So this session is opened from
-# the patched DEF, every routed net is turned into special wiring with
-# exactly its shapes, and only the nets without wiring (the tie nets) are
-# routed. The tie nets' wiring is then spliced into the patched DEF.
 
 foreach lef $::env(KIT_LEFS) {
     read_lef $lef
@@ -13,6 +7,10 @@ read_def $::env(SPARE_PLACED_DEF)
 set block [ord::get_db_block]
 
 # Hold every routed net as special wiring
+# The router also moves the wires of nets next to the ones it routes, clock
+# trunks included, whatever their wire type. Here every routed net becomes
+# special wiring with exactly its shapes, so that only the tie nets, which
+# have no wiring, are routed.
 set held 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Endpoints whose slack changed between two layouts, from slack tables.
-
-Each argument after the limit is a triple: a label (mode and corner) and the
-tables of the start and the changed layout. Every endpoint whose setup or
-hold slack differs is listed. The check fails when an endpoint loses more
-than the limit, or when an endpoint of the start is missing. With --list
-FILE BOUND first, the endpoints that lost more than BOUND are also written
-to FILE, one a line.
-"""
+"""Endpoints whose slack changed between two layouts, from slack tables."""
 import sys
 
 

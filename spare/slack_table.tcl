@@ -1,10 +1,4 @@
-# Setup and hold slack of every timing endpoint, one mode at one corner, as
-# tab-separated rows: endpoint, setup slack, hold slack (ns).
-# Each corner is timed in a session of its own, as sign-off does, and in the
-# open timer, whose port budgets count from the mean clock arrival as
-# sign-off's do. The layout tool's stand-in for that helper takes one
-# register's arrival instead, so a change of that register between two
-# layouts moves every port.
+# Setup and hold slack of every endpoint, one mode at one corner
 
 set corner $::env(SLACK_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -15,6 +9,10 @@ foreach lef $::env(KIT_LEFS) {
 }
 read_def $::env(SLACK_DEF)
 read_spef $::env(SLACK_SPEF)
+# This runs in the open timer, whose port budgets count from the mean clock
+# arrival as sign-off's do. The layout tool's stand-in for that helper takes
+# one register's arrival instead, so a change of that register between two
+# layouts moves every port.
 set ::clock_tree_built 1
 read_sdc $::env(PIMD_SDC)
 set_propagated_clock [all_clocks]

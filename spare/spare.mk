@@ -1,11 +1,4 @@
 # Release 2.1: spare cell groups on the routed 2.0 grade, included by the Makefile
-#
-# The stage starts from the grade's database after its closure and changes
-# nothing of 2.0: groups of spare cells go into free sites, their inputs are
-# tied within the group, and only the new tie nets are routed, in a session
-# that holds every 2.0 net as special wiring. The result stands in a flow
-# folder of its own as the fill stage, from which the flow's final report and
-# GDS steps run, as for the grade's closure.
 
 SPARE_BUILD := build/spare_21
 SPARE_STAGE := $(SPARE_BUILD)/stage
@@ -103,7 +96,8 @@ spare-check-except: $(SPARE_STAGE)/placed.odb
 	    + " ".join(sorted(set(listed) ^ set(made))[:10]))'
 	@echo "frozen exceptions match the spare record"
 
-# The spliced layout as the flow's fill stage, then its final report and GDS
+# The spliced layout as the flow's fill stage, then its final report and GDS,
+# as for the grade's closure
 $(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_STAGE)/spliced.def spare/load_def.tcl
 	mkdir -p $(@D) $(SPARE_WORK)/reports $(SPARE_WORK)/logs
 	cp $(CLOSURE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_1_fill.sdc

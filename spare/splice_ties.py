@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Splice the routed tie nets of the spare groups into the patched DEF.
-
-Every net of the patched DEF keeps its entry, except the tie nets, which take
-their routed entry from the tie-routing session. Vias and routing rules that the
-routing session defined are added to their sections.
-"""
+"""Splice the routed tie nets of the spare groups into the placed DEF."""
 import re
 import sys
 
