@@ -1582,8 +1582,9 @@ The groups go in by a scripted stage on 2.0's database after its closure
 a site holding nothing or only fill, outside every macro halo, every placement
 blockage (the soft ones at the channel mouths too, since they bind only the
 placer) and the capture strip. The capture strip is the box from the core's
-west edge to the capture registers, over the read capture pins and the
-registers (x 20.16 to 56.16 um, y 360.68 to 1,024.38 um). A free site must
+west edge to the capture registers, over the capture pins in use (the four low
+bits of each transmit word are unread and placed at the corners) and the
+registers: x 20.16 to 56.16 um, y 360.68 to 1,024.38 um. A free site must
 also be clear of 2.0's Metal1 wiring, and each signal pin of a cell placed
 there needs a Metal2 track over it that no 2.0 wire holds in that row, since
 the router may not move 2.0's wires to reach it.
@@ -1601,7 +1602,7 @@ wire type, so the tie nets are routed in a session of their own opened from the
 placed DEF, in which every 2.0 net is held as special wiring with exactly its
 shapes. Their wiring is then spliced into the placed DEF, and the flow's final
 report and GDS steps run on the result. Every 2.0 net keeps its wiring word for
-word (the stage compares the two DEFs).
+word, which ``make spare-check-nets`` checks on the two DEFs.
 
 Effect on timing
 ----------------

@@ -2,6 +2,116 @@
 Pterosaur-PIMD release notes
 =============================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with 63 groups of spare cells (1,197 cells) in its
+free sites, so that a later change to its function can be made in the metal
+and via layers alone. Function, registers, ID, ports, pins, timing, abstract
+and views are 2.0's. No 2.0 cell moved, was removed or changed size, and every
+2.0 net keeps its wiring. ``make signoff`` in a clean checkout
+(run S12, commit 7347d73 with the 2.1 sign-off configuration of ec4f1cc)
+rebuilt the four layouts, the 2.1 DEF byte-identical to layout SP6, and ended
+with SIGNOFF PASS for all four configurations, 31 checks for 2.1, in 184
+minutes. The release run S13
+(``signoff run signoff/pimd_spare.toml --release``) passed on the build and
+record of run S11 with nothing open, 32 checks, in 26 minutes.
+
+What changed
+------------
+
+* 63 groups, each of two scan flops with reset, a clock buffer of the tree's
+  leaf cell, a buffer, a 2:1 mux, two NAND2, two NOR2, an XOR2, an a21oi, an
+  o21ai, two inverters and five tie cells, one group for every 200 um tile of
+  standard cells and every 100 um tile where the APB register file, the
+  sequencer and the peak unit hold half of the cells. Every input is tied and
+  every output open. The instances are named ``spare_<group>_<cell>``.
+* The spare flops are on no scan chain and off the clock tree: the chains
+  keep 1,916, 1,915, 1,916 and 1,915 flops.
+* The groups go in by a scripted stage on the routed 2.0 database
+  (``spare/``), which routes only the new tie nets, with every 2.0 net held.
+* The hand-off views of 2.1 are in ``build/views_2_1`` and add the spare map.
+  Its abstract equals 1.0's.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 8
+
+   * - figure
+     - release 2.1 (release 2.0)
+     - run
+   * - clk_core setup slack
+     - +0.0510 ns (+0.0511 ns) at 6.510 ns, func, slow, capture input
+     - S11
+   * - hold slack
+     - +0.0241 ns (+0.0241 ns), fast, capture input
+     - S11
+   * - worst change of any 2.0 endpoint
+     - -9.7 ps setup at the slow corner, -2.7 ps at the fast corner (limit
+       10 ps)
+     - SP6
+   * - cells added, moved, removed, resized
+     - 1,197, 0, 0, 0
+     - S11
+   * - nets rerouted
+     - the 315 new tie nets; 2.0's 54,034 nets word for word the same
+     - S11, SP6
+   * - placed cells, cell area
+     - 54,756 (53,559), 933,115 um² (915,283 um²)
+     - S11
+   * - utilization of every cell but fill
+     - 59.90% (59.28%)
+     - SP6
+   * - power on the workload
+     - 50.38 mW (50.38 mW), typical corner
+     - S11
+   * - static IR drop
+     - 0.308% of 1.2 V (0.308%)
+     - S11
+   * - farthest cell from a spare group
+     - 154.6 um (limit 200 um), 77.7 um in the dense tiles (limit 100 um)
+     - SP6
+   * - scan chains
+     - 1,916, 1,915, 1,916, 1,915 flops (the same), 126 spare flops on none
+     - SP6
+
+Known limitations and weaknesses
+--------------------------------
+
+Those of release 2.0 below hold for 2.1, with these additions:
+
+* The tie wires slow the 2.0 nets beside and across them. The worst endpoint
+  loses 9.7 ps of setup at the slow corner against the limit of 10 ps, so the
+  margin is 0.3 ps (run SP6). The figure comes from the project's own tables of
+  every endpoint, made with sign-off's extractor and scaling; sign-off itself
+  reports the worst figures of each check, which equal 2.0's within that.
+* The stage needs two rounds for it: the first round finds the 2.0 nets that
+  its tie wires slow most, and the second keeps the groups 5 um away from
+  them. A change of 2.0's layout needs both rounds again.
+* Every clk_core leaf of the tree drives eight sinks, so the clock nets with a
+  free slot that the spare map lists lie a level up the tree, 0.2 to 0.3 ns
+  ahead of the registers' mean. A change that needs a flop near the mean
+  splits a leaf onto the group's clock buffer. pclk has free slots near the
+  APB register file only.
+* Only one net of the scan-enable tree has a free slot, so the map points every
+  group to it, up to about 1,900 um away. A change near another group takes its
+  scan enable through the group's buffer from the nearest scan-enable net.
+* Only chain 0 holds pclk flops, so a spare flop on pclk joins chain 0 whatever
+  its length, or needs a lockup latch that no group holds.
+* The spare flops power up in an unknown state; they drive nothing, and the
+  four-state check passes with them.
+* The floorplan check's limit on the utilization of every cell is 60.0%, and
+  2.1 reaches 59.90%; the window leaves room for about ten more groups.
+* The floorplan, scan shift and spare checks know the spare cells by their
+  names (``spare_*``). A spare flop that a later change stitches into a chain
+  would fail them as a spare on a chain, so the change renames the cells it
+  uses, which needs no base layer.
+* A metal-only change that uses the groups is not tried in this release.
+
+
 Release 2.0
 ===========
 

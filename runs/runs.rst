@@ -29,6 +29,12 @@ H3    460c0e2    GDS (1.1 RTL, 6.51)   +0.026  0       +0.060 --       0     -- 
 H4    adc2bc9    detailed placement    +0.096  --      --     --       --    --        grade_153.rst (without SRAM reads)
 H5    adc2bc9+   GDS                   +0.202  0       +0.047 --       0     --        grade_153.rst (flow's extraction)
 H6    ca925cd    closure, GDS          +0.051  0       +0.024 4        0     915,283   grade_153.rst (release 2.0)
+SP1   0bc4ba6+   spare stage, placed   --      --      --     --       --    --        spare_21.rst (cells on 2.0 cells)
+SP2   0bc4ba6+   spare stage, GDS      --      --      --     --       0     --        spare_21.rst (-36.5 ps on 2.0)
+SP3   0bc4ba6+   spare stage, GDS      --      --      --     --       0     --        spare_21.rst (-12.7 ps)
+SP4   0bc4ba6+   spare stage, GDS      --      --      --     --       0     --        spare_21.rst (-11.6 to -17.6 ps)
+SP5   0bc4ba6+   tie nets routed       --      --      --     --       3,866 --        spare_21.rst (stopped)
+SP6   57e6f2d    spare stage, GDS      +0.051  0       +0.024 0 (ties) 0     933,115   spare_21.rst (release 2.1)
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
 
 X1 to X3 are the ECO's earlier layouts, described in eco.rst; X4's slacks are
@@ -37,7 +43,9 @@ are the 153.6 MHz grade's, timed at 6.510 ns: H0 is the 1.0 layout R4 timed at
 that period, H1 and H2 are clock-tree trials on the 1.1 RTL, H5 ran the RTL
 with the sequencer, subtraction, peak unit and candidate file changes (before
 the lanes and capture front, not committed as such), and H6's slacks are those
-of sign-off run P9.
+of sign-off run P9. The SP runs put the spare groups of release 2.1 into H6;
+their figures in brackets are the worst loss of any 2.0 endpoint against H6,
+and SP6's slacks are those of sign-off run S11.
 
 Function runs
 -------------
@@ -83,4 +91,14 @@ S9    1d38c99    make signoff in a clean checkout, three      SIGNOFF PASS for 1
 S10   1d38c99    2.0 sign-off --release on the build of S9    SIGNOFF PASS, 32 pass, nothing open, 18 min;
                                                               signoff_runs.rst
 C4    217abb2    make ci in a fresh clone                     14 passed, 0 failed, 10.6 min (beside S9's 1.1 run)
+S11   06b6b15    whole 2.1 sign-off on SP6 in the working     29 pass; goals (nets rerouted counts the 315 tie
+                 tree, --record                               nets) and one fault's message fail; 84 min;
+                                                              signoff_runs.rst
+S11b  ec4f1cc    2.1 sign-off: frozen, goals, faults on SP6   frozen and 5 of 5 faults pass, the five frozen goals
+                                                              pass; signoff_runs.rst
+C5    7347d73    make ci in a fresh clone                     14 passed, 0 failed, 18.3 min (beside S11 and S12)
+S12   7347d73,   make signoff in a clean checkout, four       SIGNOFF PASS for 1.0, 2.0, 1.1 and 2.1 (31, 32, 32,
+      ec4f1cc    releases, 2.1 recorded                       31 pass), 184 min; signoff_runs.rst
+S13   ec4f1cc    2.1 sign-off --release on the build and      SIGNOFF PASS, 32 pass, nothing open, 26 min;
+                 record of S11                                signoff_runs.rst
 ===== ========== ============================================ ====================================================

@@ -47,3 +47,19 @@ pimd_eco,setup_slack_ns,1.00221
 pimd_eco,synth_cells,39762
 pimd_eco,timed_endpoints,32190
 pimd_eco,wire_length_um,2.78363e+06
+pimd_spare,bench_coarse_cycles,49183
+pimd_spare,bench_lanes,2
+pimd_spare,cell_area_um2,933115
+pimd_spare,coarse_lane_cycles,98366
+pimd_spare,core_area_um2,2.8934e+06
+pimd_spare,die_area_um2,3.04598e+06
+pimd_spare,excepted_endpoints,5950
+pimd_spare,exceptions,10
+pimd_spare,hold_slack_ns,0.024136
+pimd_spare,max_delays_ns,6.51
+pimd_spare,period_ns,6.51
+pimd_spare,power_mw,50.3801
+pimd_spare,setup_slack_ns,0.051032
+pimd_spare,synth_cells,44540
+pimd_spare,timed_endpoints,36838
+pimd_spare,wire_length_um,2.9734e+06

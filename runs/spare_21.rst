@@ -48,10 +48,10 @@ capacitance; the tie wires did. The nets beside and across them gained up to
 6.2 fF, and a clock leaf next to the subtraction unit 2.4 fF, which moved every
 register behind it. The fast-corner figure came from the ports: irq_done and
 scan_out[0] lost 21 ps of setup and of hold at once. The layout tool's stand-in
-for sign-off's mean-arrival helper times the ports against the one register
+for sign-off's mean-arrival procedure times the ports against the one register
 whose clock arrival lies nearest the mean, and the nearest register changed
 between the two layouts. The slack tables are therefore made by the open timer
-on the DEFs, whose helper takes the mean as sign-off does: the ports then moved
+on the DEFs, whose procedure takes the mean as sign-off does: the ports then moved
 by 4 ps at most.
 
 Runs SP3 to SP5: keeping the tie wires from 2.0's nets

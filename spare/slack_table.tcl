@@ -10,7 +10,7 @@ foreach lef $::env(KIT_LEFS) {
 read_def $::env(SLACK_DEF)
 read_spef $::env(SLACK_SPEF)
 # This runs in the open timer, whose port budgets count from the mean clock
-# arrival as sign-off's do. The layout tool's stand-in for that helper takes
+# arrival as sign-off's do. The layout tool's stand-in for that procedure takes
 # one register's arrival instead, so a change of that register between two
 # layouts moves every port.
 set ::clock_tree_built 1
