@@ -1465,3 +1465,130 @@ loses 9.7 ps of setup at the slow corner and 2.7 ps at the fast corner against
 Power changes only by the spares' leakage.
 
 Everything else in the integration notes of 2.0 holds for 2.1.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with two changes to its function, made in the metal
+and via layers alone, so that 2.2 parts are built from 2.1's base-layer masks.
+Everything in this document not named below holds for 2.2 as for 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - ID
+     - 0x504902NN
+     - 0x504913NN: ID[15:12] is the grade, ID[11:8] the revision
+   * - STATUS[7]
+     - reserved, reads 0
+     - capture gap
+   * - everything else
+     - 2.0's
+     - 2.1's
+
+Identification
+--------------
+
+From 2.2 on, ID[15:8] holds two fields: ID[15:12] is the grade, the sample
+clock that the part is built for, and ID[11:8] is the revision. A driver reads
+the grade to choose VELOCITY and its time-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - release
+     - ID
+     - grade, ID[15:12]
+     - revision, ID[11:8]
+   * - 1.0
+     - 0x504901NN
+     - 0, 122.88 MHz
+     - 1
+   * - 1.1
+     - 0x504902NN
+     - 0, 122.88 MHz
+     - 2
+   * - 2.0, 2.1
+     - 0x504902NN
+     - reads 0, but the part is 153.6 MHz
+     - 2
+   * - 2.2
+     - 0x504913NN
+     - 1, 153.6 MHz
+     - 3
+
+2.0 and 2.1 parts can't be told from 1.1 parts by their ID: that is their
+limitation, and a driver must learn the grade of such a part from the board.
+A driver tells the grade as follows: revision 3 or more, take the grade field;
+revision 2 or less, the part is 122.88 MHz unless the board says it is a 2.0 or
+2.1 part. NN is LANES as before, so the default of two lanes reads 0x50491302.
+
+Capture gap
+-----------
+
+The capture takes 4,096 valid samples and skips every cycle without cap_valid
+(section Capture interface). At one sample a clock, a cycle without cap_valid
+is a missing sample, so a capture with gaps is not contiguous in time and the
+lags across a gap are wrong without any other sign. STATUS[7] shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - event
+     - STATUS[7]
+   * - a cycle without cap_valid after sample 0 and before sample 4,095 of a
+       capture
+     - set to 1. Cycles before sample 0 (waiting for the trigger) and after
+       sample 4,095 don't count.
+   * - START
+     - cleared to 0, before any later access can read STATUS
+   * - a core reset (rst_core_n)
+     - cleared to 0
+   * - RERUN
+     - kept: it describes the stored capture that RERUN searches again
+   * - ABORT
+     - kept. After an abort during CAPTURE it shows the gaps among the samples
+       taken before the abort; whether a cycle without cap_valid in the last two
+       clk_core cycles before the abort takes effect is counted depends on the
+       crossing, so a test must not rely on it
+   * - presetn alone
+     - kept (it is a core register)
+
+The bit is one register in the capture front, on the ungated clk_core. It sees
+cap_valid through the capture front's two registers, so it is set two clk_core
+cycles after the port cycle without cap_valid; a STATUS read crosses into
+clk_core and takes longer than that, so a read that starts after the capture's
+sample 4,095 has been presented sees every gap. A complete capture without gaps
+leaves it at 0. Capture valid (STATUS[4]) and the gap bit are independent: a
+capture with gaps is still stored and searched, and software decides whether to
+use its results.
+
+Where requests meet, in 2.2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - meeting
+     - result
+   * - START after a capture with gaps
+     - STATUS[7] reads 0 from START on, also while ARMED, and is set again only
+       by a gap of the new capture
+   * - RERUN after a capture with gaps
+     - STATUS[7] stays 1 through RESTORE and the passes to DONE
+   * - ABORT during CAPTURE after a gap
+     - STATUS[7] stays 1 in IDLE; capture valid is 0
+   * - ABORT after DONE, or in IDLE
+     - STATUS[7] as before
+   * - core reset after a gap
+     - STATUS[7] is 0, with the rest of STATUS
+   * - a gap in the cycle of sample 4,095
+     - impossible: sample 4,095 is a valid sample. A cycle without cap_valid
+       right after it doesn't count.
