@@ -192,6 +192,7 @@ include flow/views.mk
 include eco/eco.mk
 include grade_153/grade.mk
 include spare/spare.mk
+include metal_22/metal.mk
 
 .PHONY: clean clean-flow
 clean: clean-flow clean-views
@@ -203,28 +204,29 @@ clean-flow:
 # Whole sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 
-# Releases 1.0, 1.1 (the ECO on 1.0), 2.0 (the 153.6 MHz grade) and 2.1 (2.0
-# with spare cells): for each, the project's own checks run on the routed
-# layout first, then the sign-off command on every check; all must pass.
-# signoff-1.0, signoff-1.1, signoff-2.0 and signoff-2.1 sign off one release
-# each. make signoff builds the four layouts and 1.0's views, which the others
-# compare with, and then runs the releases two at a time (SIGNOFF_JOBS), each
-# with its log in build/signoff: one sign-off run takes up to about 15 GB
-# during DRC and LVS.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-layouts
+# Releases 1.0, 1.1 (the ECO on 1.0), 2.0 (the 153.6 MHz grade), 2.1 (2.0
+# with spare cells) and 2.2 (the metal-only change on 2.1): for each, the
+# project's own checks run on the routed layout first, then the sign-off
+# command on every check; all must pass. signoff-1.0 to signoff-2.2 sign off
+# one release each. make signoff builds the five layouts and 1.0's views,
+# which the others compare with, and then runs the releases two at a time
+# (SIGNOFF_JOBS), each with its log in build/signoff: one sign-off run takes
+# up to about 15 GB during DRC and LVS.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-layouts
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command, and
-# SIGNOFF_FLAGS_1_0, _1_1, _2_0 and _2_1 to one release's. Runs side by side
-# must not record at once, since each rewrites runs/signoff.csv.
+# SIGNOFF_FLAGS_1_0 to _2_2 to one release's. Runs side by side must not
+# record at once, since each rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2_1 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_2_2 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUTS ?= signoff-layouts
 signoff: signoff-layouts
 	mkdir -p build/signoff
-	printf '%s\n' 1.0 2.0 1.1 2.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
+	printf '%s\n' 2.2 1.0 2.0 1.1 2.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
 	    '$(MAKE) --no-print-directory signoff-RELEASE SIGNOFF_LAYOUTS= \
 	    > build/signoff/signoff-RELEASE.log 2>&1; status=$$?; echo "release RELEASE: exit $$status"; \
 	    grep -h "^SIGNOFF " build/signoff/signoff-RELEASE.log; exit $$status'
@@ -232,7 +234,8 @@ signoff: signoff-layouts
 signoff-layouts: layout
 	$(MAKE) --no-print-directory eco-layout grade-layout
 	$(MAKE) --no-print-directory spare-layout
-	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1 SPARE_VIEWS_ONLY=1
+	$(MAKE) --no-print-directory metal-layout
+	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1 SPARE_VIEWS_ONLY=1 METAL_VIEWS_ONLY=1
 
 signoff-1.0: $(SIGNOFF_LAYOUTS)
 	$(MAKE) check-floorplan check-whitebox
@@ -260,3 +263,10 @@ signoff-2.1: $(SIGNOFF_LAYOUTS)
 	    spare-check-abstract grade-test
 	signoff run signoff/pimd_spare.toml $(SIGNOFF_FLAGS_2_1) --out build/signoff/pimd_spare
 	$(MAKE) spare-report-paths SIGNOFF_OUT=build/signoff/pimd_spare
+
+signoff-2.2: $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory metal-views
+	$(MAKE) metal-slack metal-check-nets metal-check-except metal-check-gds metal-check-spares metal-check-floorplan \
+	    metal-checks metal-check-views metal-check-abstract metal-test
+	signoff run signoff/pimd_metal.toml $(SIGNOFF_FLAGS_2_2) --out build/signoff/pimd_metal
+	$(MAKE) metal-report-paths SIGNOFF_OUT=build/signoff/pimd_metal

@@ -437,3 +437,69 @@ with the fix and what covers it. No requirement was eased.
        spare-slack), none by more than 10 ps
      - passes (2.0's 54,034 nets word for word the same; worst change
        -9.7 ps, run SP6)
+   * - M-1
+     - The locked bench's capture driver leaves gap cycles after sample 0 in
+       every capture, and the expected STATUS words come from the model,
+       which has no bit 7. With 2.2 every capture sets STATUS[7], so every
+       case, the workload, the mutant and coverage runs fail.
+     - high
+     - The bench patch for 2.2 (eco/tb_2_2.patch) records in the capture
+       driver whether a cycle without cap_valid came between sample 0 and
+       sample 4,095, and every expected STATUS word takes bit 7 from that
+       record, kept by RERUN and ABORT and cleared by START and a core reset.
+       The case files stay as they are. Eight gap runs: none, first, middle,
+       last, RERUN, START, ABORT and the resets after a gap.
+     - the 2.2 bench on the RTL and in sign-off; make metal-test (the gap runs
+       and the grade's runs at both periods); the gap runs on 2.1's RTL
+     - passes on 2.2 (12 bench runs, 8 gap runs, 4 grade runs); on 2.1's RTL
+       every gap run fails, for example gap_first "CAPTURE: STATUS
+       0x0000000a, expected 0x0000008a"
+   * - M-2
+     - Nets that the change loads move 2.1 endpoints far past 10 ps, and a
+       clock net that takes the flop moves every register below it. The spare
+       map accepts a clock net that leads to a capture register's leaf.
+     - high
+     - The plan chooses the clock net by its latency against the registers'
+       mean and rejects any net above a capture register; taps by slack and
+       by the wire they disturb; the stitch flop by slack and distance. The
+       change's own paths (through a touched net, or below a touched clock
+       net) must meet, every other endpoint stays within 10 ps.
+     - make metal-slack, the before-and-after split of own and other
+       endpoints at both corners in both modes; sign-off timing of pimd_metal
+     - passes (own worst +0.437 ns setup slow, +0.111 ns hold fast; others
+       worst -8.3 ps, run M4); three routes before it lost up to 40.1 ps
+       (runs/metal_22.rst)
+   * - M-3
+     - The four-state check reads ID with the 1.1 value under its mask, so it
+       fails on 2.2.
+     - medium
+     - A four-state patch for 2.2 (eco/four_state_2_2.patch) expects
+       0x5049_1300 under the same mask.
+     - the four-state check on the 2.2 RTL, synthesis and routed netlist
+       (make metal-checks)
+     - passes on 2.2; fails on 2.1's RTL with "read of 0x000 gave
+       0x50490202"
+   * - M-4
+     - The spare check measures every cell to the nearest full group. A group
+       that gives up gates no longer holds the mix, so the check fails, and
+       counting used cells would report coverage that no longer exists.
+     - medium
+     - Only unused groups are held to the mix, coverage is measured per cell
+       type to the nearest group that still holds an unused cell of that
+       type, and the tiles that lost coverage are listed with their
+       distances in the spare map and the release notes.
+     - make metal-check-spares with the stage's record, seen to fail on a
+       used cell left out of the record
+     - see the release notes of 2.2 for the tiles that lost coverage
+   * - M-5
+     - In the clock fallback the group's clock buffer joins the tree, but the
+       plan made exceptions only for new or moved sinks. Its input joins the
+       leaf's parent net, which may already have eight loads.
+     - low
+     - An exception for each spare cell that joins the tree as well as each
+       new or moved sink, from the stage's record (make metal-check-except);
+       a fallback leaf is taken from under a net with a free slot. 2.2 needs
+       no fallback: the gap flop hangs on a leaf with six loads within 57 ps
+       of the mean, so the only exception is the flop itself.
+     - frozen check of pimd_metal; sign-off's fanout check
+     - passes (frozen 12 of 12 items, one clock-tree exception)

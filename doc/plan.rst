@@ -1621,3 +1621,253 @@ Both layouts are extracted at each RC corner and timed one corner and one mode
 to a session, as sign-off times them. Of 18,421 endpoints the worst loses
 9.7 ps of setup at the slow corner and 2.7 ps at the fast one (run SP6). Static
 IR drop and power change only by the spares' leakage.
+
+
+Release 2.2: a metal-only change on release 2.1
+===============================================
+
+Release 2.2 is the first change made with 2.1's spare cells. It adds the
+capture-gap bit STATUS[7] and reads the grade and revision in the ID
+(Pterosaur-PIMD interface, section Release 2.2). Every 2.1 cell keeps its
+place, size and name, fill included, and the change rewires cells in Metal1 to
+Metal5 and Via1 to Via4 alone, so 2.2 parts are built from 2.1's base-layer
+masks. The RTL, bench and four-state changes are patches in eco/ beside 1.1's
+(rtl_2_2.patch, tb_2_2.patch, four_state_2_2.patch), applied after 2.0's to a
+copy in build/metal_22/src.
+
+The RTL change
+--------------
+
+The gap register sits in the capture front, on the ungated clock, with the core
+reset. It is set in a cycle of the capture window in which the capture is not
+killed and the registered valid (bus_valid_q, two registers after the port) is
+low, and cleared when the registered arm rises, which happens only at START:
+
+.. code-block:: text
+
+   gap_next = (capturing_q & !kill & !bus_valid_q) | (gap_q & !(arm_q & !arm_delayed_q))
+
+The clear and the set can't meet, because the clear needs arm_delayed_q low,
+which kills the capture. The core reads the bit into STATUS[7] through its
+register word, and the APB block's ID word takes grade 1 and revision 3 where
+version 2 stood.
+
+The gate change
+---------------
+
+The change is planned on 2.1's routed netlist by metal_22/plan_change.py. It
+finds each 2.1 net that it needs by function rather than by name: the netlist
+is simulated on 4,096 random vectors (APB addresses biased towards 0) and every
+net whose word equals the wanted function is a candidate. Synthesis has already
+built three of the terms, so the change needs few gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - function
+     - 2.1 net
+     - use
+   * - !(capturing_q & !kill)
+     - the capture front's own _27390_
+     - the set term, with the registered valid
+   * - transfer_start
+     - net16390, a copy from repair
+     - ID read, with the decode below
+   * - ID address & !pwrite
+     - _18062_
+     - ID read
+   * - register_word_q[7], prdata[8], prdata[12] next state
+     - the registers' D nets
+     - ORed with the new terms
+
+The three register inputs take exactly the old function OR the new term, so
+each bit is proved on its own, with no reliance on one-hot answer selects:
+
+.. code-block:: text
+
+   register_word_q[7].D = old | (request_stage_q[1] & answer_status_q & gap_q)
+   apb_prdata[8].D      = old | (transfer_start & id_read)
+   apb_prdata[12].D     = old | (transfer_start & id_read)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - group
+     - cells
+     - logic
+   * - g15
+     - flop_0, inv_0, nor2_0, nor2_1, a21oi, buffer
+     - gap register; set = nor2(_27390_, bus_valid_q); kept = nor2(set, gap);
+       next = a21oi(arm_q, !arm_delayed_q, kept); the buffer drives gap to g29
+   * - g29
+     - nand2_0, inv_0, a21oi, inv_1
+     - read = request_stage_q[1] & answer_status_q; bit 7 = !(a21oi(read, gap,
+       old))
+   * - g55
+     - nand2_0, inv_0, inv_1, nand2_1, o21ai
+     - id_read_n = nand2(transfer_start, id_read) once; each bit =
+       nand2(!old, id_read_n), bit 8 on the o21ai with both A inputs joined
+
+That is one spare flop and 14 gates in three groups, two more gates than the
+plan's estimate of under a dozen. The ID read is decoded once in g55 rather
+than twice, because each branch into the APB block's crowded decode logic
+slows its neighbours (run M4), and the buffer drives the 887 um wire from the
+capture front to the core's read word. The planned netlist was proved equal to
+the patched RTL before any routing (make metal-prove-plan).
+
+Groups and taps
+---------------
+
+The gap group must hang its flop on a clk_core net with a free load slot whose
+latency is near the registers' mean (1.826 ns slow, 0.702 ns fast), and that
+leads to no capture register, since the capture inputs hold only +0.024 ns at
+the fast corner. Of the groups near the capture front's registers, g15 has such
+a net: clknet_leaf_262_clk_core, a leaf with six loads, 57 ps early at the slow
+corner and 9 ps at the fast one. The nets one level up (g16, g04, g05) are
+0.26 to 0.29 ns early, which would cost the gap register's scan and STATUS
+paths that much hold. The STATUS and ID groups are the ones nearest their
+registers (g29, g55).
+
+Each tap is a net that gains a load, and the router lays its whole wire again,
+so its old wire leaves its neighbours as well as the new branch joining them.
+Of the copies of each function, the plan takes the one that meets 1.0 ns of
+setup and 0.05 ns of hold at both corners (on 2.1's extraction) and disturbs
+the least wire, its own plus the branch. That rule took answer_status_q (24 um
+of wire) over its repair copy net6543, whose 580 um ran beside
+source_word_q[14] and took 20 fF with it in run M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 12
+
+   * - function
+     - net chosen
+     - loads
+     - wire moved, um
+     - setup slow, ns
+   * - core reset
+     - net13217
+     - 1
+     - 88
+     - 3.125
+   * - scan enable
+     - net15664
+     - 7
+     - 89
+     - untimed
+   * - arm
+     - u_core.u_capture.arm_q
+     - 3
+     - 299
+     - 4.316
+   * - arm delayed
+     - u_core.u_capture.arm_delayed_q
+     - 3
+     - 592
+     - 2.772
+   * - not capturing or killed
+     - _27390_
+     - 1
+     - 223
+     - 2.772
+   * - registered valid
+     - u_core.u_capture.bus_valid_q
+     - 3
+     - 266
+     - 3.865
+   * - read stage
+     - net6634
+     - 6
+     - 187
+     - 2.535
+   * - status answer
+     - u_core.answer_status_q
+     - 2
+     - 436
+     - 3.483
+   * - transfer start
+     - net16390
+     - 1
+     - 101
+     - 7.818
+   * - ID read
+     - _18062_
+     - 2
+     - 106
+     - 7.805
+
+The gap flop joins chain 1, one of the two shortest (1,915 flops), after
+u_core.u_subtract.operand_a[2][4], the chain's nearest clk_core flop to g15,
+and before u_core.u_subtract.booth_digits_q[2][3]. The chains become 1,916,
+1,916, 1,916 and 1,915 flops. Its reset and scan enable are the nets above; the
+scan-enable net goes from seven loads to eight.
+
+The stage
+---------
+
+make metal-layout runs the stage on 2.1's routed layout:
+
+1. metal_22/change.tcl reads 2.1's DEF and makes the planned connections. It
+   fails if a cell is added, removed or moved.
+2. A net that only loses pins, such as a tie net whose spare inputs move, keeps
+   its wiring but the branches that led to those pins (metal_22/trim_nets.py).
+   Where a kept Metal2 wire lies over a lost pin, or the trimmed wire breaks a
+   rule in the router's check, the net is routed whole instead.
+3. metal_22/route_change.tcl holds every other net as special wiring and routes
+   the rest in Metal2 to Metal5 at five times the usual spacing. It fails on
+   any violation.
+4. The routed nets are spliced into the DEF, and the flow's final report and
+   GDS steps run on it.
+
+39 nets change: the 15 new nets and 24 of 2.1's, which are the ten taps, the
+clock leaf, the stitch flop's output, the three register inputs and nine tie
+nets (four trimmed, five routed whole). This is the goal for nets rerouted.
+Every other 2.1 net keeps its wiring word for word (make metal-check-nets), no
+cell is added, removed, moved or resized, and the only new clock sink is
+spare_g15_flop_0.
+
+Timing of the change
+--------------------
+
+The change's own paths are those through a touched net and those launched or
+captured by a register below a touched clock net (metal_22/own_endpoints.tcl).
+Adding the gap flop and its 200 um branch to the leaf delays its other eight
+sinks by 34 ps at the slow corner, among them the three read registers of the
+decimated basis SRAM, whose setup improves by that much. make metal-slack
+times 2.1 and 2.2 one mode and one corner to a session on the same extraction
+and splits the endpoints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - endpoints
+     - slow corner
+     - fast corner
+   * - own (406), worst setup
+     - 0.406 -> 0.437 ns
+     - 4.234 -> 4.242 ns
+   * - own, worst hold
+     - 0.306 -> 0.341 ns
+     - 0.120 -> 0.111 ns
+   * - other (18,018), worst setup change
+     - -8.3 ps (apb_prdata[17])
+     - -2.4 ps
+   * - other, worst hold change
+     - -7.3 ps (core_read_data[12])
+     - -2.3 ps
+
+Twelve own endpoints have no timing: scan-enable pins, which the modes hold
+constant, and reset pins tied high. The figures are from run M4
+(runs/metal_22.rst), on the project's extraction; sign-off's own timing is in
+the sign-off runs.
+
+Masks
+-----
+
+The base layers of 2.2's GDS equal 2.1's, and so do TopVia1 and TopMetal1,
+which hold the supply straps and the abstract's supply pins (make
+metal-check-gds and sign-off's frozen check). The changed masks are listed in
+the release notes of 2.2.

@@ -104,6 +104,30 @@ def placed_box(master_name, x, y, orient):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
+# Wiring of the nets named in IMAGE_NEW_NETS (a file, one name a line) is
+# drawn on top, as the release 2.2 picture does with the change's nets.
+wired_names = set()
+if os.environ.get("IMAGE_NEW_NETS"):
+    with open(os.environ["IMAGE_NEW_NETS"]) as file:
+        wired_names = {line.strip().replace("\\", "") for line in file if line.strip()}
+wiring = []
+
+
+def segments(words):
+    found = []
+    for index, word in enumerate(words):
+        if word in ("ROUTED", "NEW") and index + 10 < len(words):
+            at = index + 2
+            while words[at] != "(":
+                at += 1
+            if words[at + 3] == ")" and words[at + 4] == "(":
+                x0, y0 = int(words[at + 1]), int(words[at + 2])
+                x1 = x0 if words[at + 5] == "*" else int(words[at + 5])
+                y1 = y0 if words[at + 6] == "*" else int(words[at + 6])
+                found.append((x0, y0, x1, y1))
+    return found
+
+
 units = 1000
 die = None
 rows = []
@@ -153,6 +177,8 @@ with open(os.environ["LAYOUT_DEF"]) as file:
                 connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
                 index += 4
             nets.append((connections, "CLOCK" in words[index:index + 3]))
+            if words[1].replace("\\", "") in wired_names:
+                wiring.extend(segments(words))
 
 core = (min(row[0] for row in rows), min(row[1] for row in rows),
         max(row[2] for row in rows), max(row[3] for row in rows))
@@ -262,6 +288,15 @@ if os.environ.get("IMAGE_MARKED"):
     with open(os.environ["IMAGE_MARKED"]) as file:
         marked = [line.strip() for line in file if line.strip() in cells]
 
+# Spare cells listed in IMAGE_USED_SPARES (a change's record: cell name first,
+# '#' lines and a header skipped) are marked, as in the release 2.2 picture.
+USED_MARK = ("spare cells used by release 2.2, and their wiring", "#d00000")
+used_spares = []
+if os.environ.get("IMAGE_USED_SPARES"):
+    with open(os.environ["IMAGE_USED_SPARES"]) as file:
+        used_spares = [line.split("\t")[0] for line in file
+                       if not line.startswith("#") and not line.startswith("cell\t") and line.split("\t")[0] in cells]
+
 # With IMAGE_SPARE_GROUPS set, each group of spare cells (instances named
 # spare_<group>_<cell>) is marked by a ring at its centroid, as in the release
 # 2.1 picture.
@@ -275,7 +310,7 @@ if os.environ.get("IMAGE_SPARE_GROUPS"):
 
 # Legend columns as many as fit, each as wide as its widest entry
 legend_entries = [(label, colour) for prefix, label, colour in UNITS] + [OTHER] + ([MARK] if marked else []) \
-    + ([GROUP_MARK] if spare_groups else [])
+    + ([GROUP_MARK] if spare_groups else []) + ([USED_MARK] if used_spares or wiring else [])
 swatch = 12
 for columns in range(len(legend_entries), 0, -1):
     widths = [max(metrics.horizontalAdvance(label) + swatch + 24
@@ -349,6 +384,13 @@ for name in srams:
 for name in marked:
     centre = rect_px(cells[name]["box"]).center()
     painter.fillRect(pya.QRectF(centre.x - 1.5, centre.y - 1.5, 3, 3), pya.QColor(MARK[1]))
+
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(USED_MARK[1])), 1.2))
+for x0, y0, x1, y1 in wiring:
+    painter.drawLine(pya.QLineF(pya.QPointF(*to_px(x0, y0)), pya.QPointF(*to_px(x1, y1))))
+for name in used_spares:
+    centre = rect_px(cells[name]["box"]).center()
+    painter.fillRect(pya.QRectF(centre.x - 2.5, centre.y - 2.5, 5, 5), pya.QColor(USED_MARK[1]))
 
 for group, boxes in sorted(spare_groups.items()):
     x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
@@ -472,7 +514,7 @@ def mix(first, second, part):
 
 fills = [colour for prefix, label, colour in UNITS] + [OTHER[1]]
 palette = {pya.QColor(level, level, level).rgb for level in range(0, 256, 8)}
-palette |= {pya.QColor(colour).rgb for colour in (BACKGROUND, DIE, CORE, SRAM)}
+palette |= {pya.QColor(colour).rgb for colour in (BACKGROUND, DIE, CORE, SRAM, USED_MARK[1])}
 for colour in fills:
     palette |= {mix(colour, CORE, step / 8) for step in range(8)}
     palette |= {mix(colour, other, 0.5) for other in fills}

@@ -168,12 +168,33 @@ proc clock_domain {inst} {
     return $domain
 }
 
+# Spare cells that a change has used (SPARE_USED, the change's record) are
+# logic like any other cell and leave their groups.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set file [open $::env(SPARE_USED)]
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line] || [string match "cell\t*" $line] || $line eq ""} {
+            continue
+        }
+        dict set used [lindex [split $line \t] 0] 1
+    }
+    close $file
+    if {[dict size $used] == 0} {
+        fail "$::env(SPARE_USED) lists no used spare cells"
+    }
+}
+proc unused_spare {name} {
+    global used
+    return [expr {[string match spare_* $name] && ![dict exists $used $name]}]
+}
+
 # Spare groups
 set groups [dict create]
 set logic_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+    if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group] && [unused_spare [$inst getName]]} {
         dict lappend groups $group $inst
     } elseif {![$master isBlock] && [$master getType] eq "CORE"
               && ![string match sg13g2_fill_* [$master getName]]
@@ -270,7 +291,7 @@ foreach port {clk_core pclk} {
     set all_pins {}
     foreach pin [all_registers -clock [get_clocks $port] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {![get_property $cell is_clock_gate] && ![string match spare_* [get_full_name $cell]]
+        if {![get_property $cell is_clock_gate] && ![unused_spare [get_full_name $cell]]
                 && ![[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
             lappend all_pins $pin
         }
@@ -287,7 +308,7 @@ foreach port {clk_core pclk} {
 set roots [dict create]
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [unused_spare [$inst getName]]} {
         continue
     }
     set net [$iterm getNet]
