@@ -269,13 +269,14 @@ metal-report-paths:
 # The capture-gap runs and the grade's runs, on the patched RTL at both clk_core
 # periods, with the file list of the grade's runs pointed at the 2.2 copy
 METAL_GAP_RUNS := gap_none gap_first gap_middle gap_last gap_rerun gap_start gap_abort gap_resets
+METAL_TEST_PERIODS ?= 6.510 8.138
 
 .PHONY: metal-test
 metal-test: metal-src
 	mkdir -p $(CI_BUILD)/metal
 	sed 's#build/grade_153/src#$(METAL_SRC)#; s#^tb/#$(METAL_SRC)/tb/#' tb/pimd_grade_tb.f > $(CI_BUILD)/metal/grade_tb.f
 	sed 's#pimd_grade_tb.sv#pimd_tb.sv#' $(CI_BUILD)/metal/grade_tb.f > $(CI_BUILD)/metal/pimd_tb.f
-	set -e; for period in 6.510 8.138; do \
+	set -e; for period in $(METAL_TEST_PERIODS); do \
 	    for run in $(METAL_GAP_RUNS); do \
 	        log=$(CI_BUILD)/metal/pimd_tb_$${run}_$$period.log; \
 	        $(SIMULATE) -f $(CI_BUILD)/metal/pimd_tb.f --top pimd_tb --seed 1 --timescale 1ns/1ps \
@@ -289,3 +290,5 @@ metal-test: metal-src
 	        echo "$$run at $$period ns: $$(tail -n 1 $$log)"; \
 	    done; \
 	done
+
+include metal_22/checks.mk

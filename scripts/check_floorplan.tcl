@@ -383,13 +383,87 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Used spares
+# With USED_SPARES, the record of a metal change (columns cell, master, group
+# and use), its spare flops are scan flops on their chains. A spare cell on a
+# net other than its group's tie nets is used and must be in the record.
+set used [dict create]
+set with_record [expr {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""}]
+if {$with_record} {
+    if {[catch {open $::env(USED_SPARES)} record]} {
+        puts "FLOORPLAN CHECK FAILED"
+        puts "  no used-spares record: $record"
+        exit 1
+    }
+    set rows [lmap line [split [read $record] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        set line
+    }]
+    close $record
+    if {[lindex $rows 0] ne "cell\tmaster\tgroup\tuse"} {
+        puts "FLOORPLAN CHECK FAILED"
+        puts "  $::env(USED_SPARES) does not start with the columns cell, master, group and use"
+        exit 1
+    }
+    foreach row [lrange $rows 1 end] {
+        set fields [split $row \t]
+        if {[llength $fields] != 4 || ![regexp {^spare_g[0-9][0-9]_} [lindex $fields 0]]} {
+            puts "FLOORPLAN CHECK FAILED"
+            puts "  unparsed line in $::env(USED_SPARES): $row"
+            exit 1
+        }
+        dict set used [lindex $fields 0] [lrange $fields 1 2]
+    }
+    set used_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_(g[0-9][0-9])_} $name -> group]} {
+            continue
+        }
+        set use ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
+                    && ![regexp "^spare_${group}_(low|high)_\[0-9\]+\$" [$net getName]]} {
+                set use "[[$iterm getMTerm] getName] on [$net getName]"
+                break
+            }
+        }
+        if {[dict exists $used $name]} {
+            lassign [dict get $used $name] master group_listed
+            if {[[$inst getMaster] getName] ne $master} {
+                lappend misses "$name is a [[$inst getMaster] getName], the used-spares record says $master"
+            }
+            if {$group_listed ne $group} {
+                lappend misses "$name is listed in group $group_listed of the used-spares record"
+            }
+            if {$use eq ""} {
+                lappend misses "$name is in the used-spares record but still tied"
+            }
+            incr used_cells
+        } elseif {$use ne ""} {
+            lappend misses "spare cell $name is used ($use) but not in the used-spares record"
+        }
+    }
+    foreach name [dict keys $used] {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend misses "the used-spares record lists $name, which the layout does not hold"
+        }
+    }
+    lappend results "used spare cells [dict size $used] in the record, $used_cells of them in the layout"
+}
+
 # Spare flops (instances named spare_*) are counted apart, since they must
-# stay off every chain.
+# stay off every chain, unless the record lists them as used.
 set scan_flops 0
 set spare_flops {}
+set used_flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $used [$inst getName]]} {
+            lappend used_flops [$inst getName]
+            incr scan_flops
+        } elseif {[string match spare_* [$inst getName]]} {
             lappend spare_flops $inst
         } else {
             incr scan_flops
@@ -400,6 +474,7 @@ set all_flops [expr {$scan_flops + [llength $spare_flops]}]
 set lengths {}
 set stitched 0
 set spares_stitched 0
+set stitched_used {}
 for {set chain 0} {$chain < 4} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -440,8 +515,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
                 set last [$object getName]
                 set net [[$object findITerm Q] getNet]
                 incr length
-                if {[string match spare_* $last]} {
-                    lappend misses "spare flop $last is on chain $chain"
+                if {$last in $used_flops} {
+                    lappend stitched_used "$last on chain $chain"
+                } elseif {[string match spare_* $last]} {
+                    if {$with_record} {
+                        lappend misses "spare flop $last is on chain $chain but not in the used-spares record"
+                    } else {
+                        lappend misses "spare flop $last is on chain $chain"
+                    }
                     incr spares_stitched
                 }
                 if {$length > $all_flops} {
@@ -505,6 +586,14 @@ if {$untied > 5} {
     lappend misses "... [expr {$untied - 5}] more spare flop inputs not tied"
 }
 lappend results "spare flops [llength $spare_flops], $spares_stitched on a chain, $untied inputs not tied"
+if {[llength $used_flops]} {
+    lappend results "used spare flops [llength $used_flops]: [join [lsort $stitched_used] {, }]"
+}
+foreach name $used_flops {
+    if {[lsearch -glob $stitched_used "$name on chain *"] < 0} {
+        lappend misses "used spare flop $name is on no chain"
+    }
+}
 
 # Verdict
 puts [join $results \n]

@@ -19,6 +19,41 @@ set distance_limit $::env(SPARE_DISTANCE_UM)
 set dense_limit $::env(SPARE_DENSE_DISTANCE_UM)
 set dense_patterns $::env(SPARE_DENSE_UNITS)
 
+# Record of used spares
+# With USED_SPARES, the record of a metal change (columns cell, master, group
+# and use), only the groups without a used cell are held to the mix, and the
+# coverage per cell type is written to SPARE_COVERAGE.
+set used [dict create]
+set with_record [expr {[info exists ::env(USED_SPARES)] && [string trim $::env(USED_SPARES)] ne ""}]
+if {$with_record} {
+    if {![info exists ::env(SPARE_COVERAGE)] || [string trim $::env(SPARE_COVERAGE)] eq ""} {
+        puts "SPARE CHECK FAIL: SPARE_COVERAGE is not set"
+        exit 1
+    }
+    file delete $::env(SPARE_COVERAGE)
+    if {[catch {open $::env(USED_SPARES)} record]} {
+        puts "SPARE CHECK FAIL: no used-spares record: $record"
+        exit 1
+    }
+    set rows [lmap line [split [read $record] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        set line
+    }]
+    close $record
+    if {[lindex $rows 0] ne "cell\tmaster\tgroup\tuse"} {
+        puts "SPARE CHECK FAIL: $::env(USED_SPARES) does not start with the columns cell, master, group and use"
+        exit 1
+    }
+    foreach row [lrange $rows 1 end] {
+        set fields [split $row \t]
+        if {[llength $fields] != 4 || ![regexp {^spare_g[0-9][0-9]_} [lindex $fields 0]]} {
+            puts "SPARE CHECK FAIL: unparsed line in $::env(USED_SPARES): $row"
+            exit 1
+        }
+        dict set used [lindex $fields 0] [lrange $fields 1 2]
+    }
+}
+
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
@@ -72,6 +107,66 @@ if {[dict size $groups] == 0} {
     exit 1
 }
 
+# Used cells
+# A cell with a signal pin on a net other than its own group's tie nets is
+# used. It must be in the record, and its group is then not held to the mix.
+set in_use [dict create]
+set used_groups {}
+if {$with_record} {
+    set use_misses {}
+    dict for {group cells} $groups {
+        foreach cell $cells {
+            lassign $cell role inst
+            if {[string match tie_* $role]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
+                        && ![regexp "^spare_${group}_(low|high)_\[0-9\]+\$" [$net getName]]} {
+                    dict set in_use [$inst getName] "[[$iterm getMTerm] getName] on [$net getName]"
+                    break
+                }
+            }
+        }
+    }
+    dict for {name fields} $used {
+        lassign $fields master group
+        lappend used_groups $group
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend use_misses "the used-spares record lists $name, which the layout does not hold"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend use_misses "$name is a [[$inst getMaster] getName], the used-spares record says $master"
+        }
+        if {![string match spare_${group}_* $name]} {
+            lappend use_misses "$name is listed in group $group of the used-spares record"
+        }
+        if {![dict exists $in_use $name]} {
+            lappend use_misses "$name is in the used-spares record but still tied"
+        }
+    }
+    set used_groups [lsort -unique $used_groups]
+    set unrecorded {}
+    set held {}
+    dict for {name use} $in_use {
+        regexp {^spare_(g[0-9][0-9])_} $name -> group
+        if {![dict exists $used $name]} {
+            lappend unrecorded "$name is used ($use) but not in the used-spares record"
+        }
+        if {$group ni $used_groups} {
+            lappend held "$name is used ($use) but group $group is held to the whole mix"
+        }
+    }
+    report_misses "record misses" $use_misses
+    report_misses "used spare cells not in the record" $unrecorded
+    report_misses "used spare cells in groups held to the mix" $held
+    lappend results "used spare cells [dict size $in_use] in the layout, [dict size $used] in the record,\
+groups with used cells [join $used_groups { }]"
+}
+
 # Mix
 # Every group must hold the same roles on the same masters. The mix is taken
 # from the groups themselves (the most common one) and must hold every role
@@ -122,6 +217,9 @@ dict for {role master} $mix_roles {
 set full_groups {}
 set mix_misses {}
 dict for {group signature} $signatures {
+    if {$group in $used_groups} {
+        continue
+    }
     set roles [dict create {*}[concat {*}$signature]]
     set missing {}
     set other {}
@@ -154,8 +252,13 @@ set spare_cells 0
 dict for {group cells} $groups {
     incr spare_cells [llength $cells]
 }
-lappend results "groups [dict size $groups] (expected $expected_groups), [llength $full_groups] full,\
+if {$with_record} {
+    lappend results "groups [dict size $groups] (expected $expected_groups), [llength $full_groups] full of\
+[expr {[dict size $groups] - [llength $used_groups]}] held to the mix, $spare_cells spare cells"
+} else {
+    lappend results "groups [dict size $groups] (expected $expected_groups), [llength $full_groups] full,\
 $spare_cells spare cells"
+}
 lappend results "mix of [llength $mix] cells: [join [lmap {master count} $mix_masters {string cat "$count $master"}] {, }]"
 
 # Capture strip
@@ -284,6 +387,9 @@ dict for {group cells} $groups {
             }
             continue
         }
+        if {[dict exists $in_use $name] || [dict exists $used $name]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![signal_pin $iterm]} {
                 continue
@@ -329,6 +435,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 set centroids {}
+set group_points [dict create]
 set widest {-1 "" ""}
 dict for {group cells} $groups {
     set sum_x 0.0
@@ -350,6 +457,7 @@ dict for {group cells} $groups {
     if {$group in $full_groups} {
         lappend centroids [list $group $group_x $group_y]
     }
+    dict set group_points $group [list $group_x $group_y]
 }
 lappend results [format "widest group %s: %s lies %.1f um from its centroid" \
     [lindex $widest 1] [lindex $widest 2] [lindex $widest 0]]
@@ -395,7 +503,132 @@ dict for {tile area} $tile_dense {
 }
 lappend results "dense tiles [dict size $dense_tiles]"
 
-if {[llength $centroids] == 0} {
+if {$with_record} {
+    # Coverage per cell type
+    # Each type is measured on its own, from every standard cell to the nearest
+    # group that still holds an unused cell of that type. A tile whose cells lie
+    # over the limit has lost coverage: it is listed and written to
+    # SPARE_COVERAGE for the release notes and the spare map, and is no miss.
+    set types {
+        flop {flop_0 flop_1} clock_buffer clock_buffer buffer buffer mux mux xor xor
+        a21oi a21oi o21ai o21ai nand2 {nand2_0 nand2_1} nor2 {nor2_0 nor2_1} inv {inv_0 inv_1}
+    }
+    set holders [dict create]
+    dict for {type roles} $types {
+        dict set holders $type [dict create]
+        dict for {group cells} $groups {
+            foreach cell $cells {
+                lassign $cell role inst
+                if {$role in $roles && ![dict exists $in_use [$inst getName]] && ![dict exists $used [$inst getName]]} {
+                    dict set holders $type $group 1
+                }
+            }
+        }
+        if {[dict size [dict get $holders $type]] == 0} {
+            lappend misses "no group holds an unused $type, so its coverage cannot be measured"
+            dict unset holders $type
+        }
+    }
+    set type_worst [dict create]
+    set lost [dict create]
+    dict for {type held} $holders {
+        dict set type_worst $type [dict create base {-1 "" ""} dense {-1 "" ""}]
+        dict set lost $type [dict create]
+    }
+    set checked [dict create base 0 dense 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || [$master getType] in $physical || [string match spare_* $name]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set tile "[expr {int(($x - [$core xMin]) / $tile_pitch)}],[expr {int(($y - [$core yMin]) / $tile_pitch)}]"
+        set kind [expr {[dict exists $dense_tiles $tile] ? "dense" : "base"}]
+        set limit [expr {$kind eq "dense" ? $dense_limit : $distance_limit}]
+        dict incr checked $kind
+        set nearest -1
+        set nearest_group ""
+        dict for {group point} $group_points {
+            set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        dict for {type held} $holders {
+            set best $nearest
+            set best_group $nearest_group
+            if {![dict exists $held $nearest_group]} {
+                set best -1
+                dict for {group point} $group_points {
+                    if {![dict exists $held $group]} {
+                        continue
+                    }
+                    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+                    if {$best < 0 || $distance < $best} {
+                        set best $distance
+                        set best_group $group
+                    }
+                }
+            }
+            set best [um $best]
+            if {$best > [lindex [dict get $type_worst $type $kind] 0]} {
+                dict set type_worst $type $kind [list $best $name $best_group]
+            }
+            if {$best > $limit} {
+                if {![dict exists $lost $type $tile]} {
+                    dict set lost $type $tile [list 0 -1 "" "" $kind $limit]
+                }
+                lassign [dict get $lost $type $tile] count far far_name far_group
+                incr count
+                if {$best > $far} {
+                    lassign [list $best $name $best_group] far far_name far_group
+                }
+                dict set lost $type $tile [list $count $far $far_name $far_group $kind $limit]
+            }
+        }
+    }
+    foreach pattern $dense_patterns {
+        if {![dict exists $pattern_cells $pattern]} {
+            lappend misses "dense unit pattern $pattern matches no cell"
+        }
+    }
+
+    # Coverage lines and file
+    set pitch_um [um $tile_pitch]
+    set rows {}
+    set summary {}
+    lappend results [format "coverage per cell type over %d standard cells (%d in dense tiles), limit %s um, %s um in\
+dense tiles, from the nearest group with an unused cell of the type:" [expr {[dict get $checked base] +
+        [dict get $checked dense]}] [dict get $checked dense] $distance_limit $dense_limit]
+    dict for {type held} $holders {
+        set master [dict get $mix_roles [lindex [dict get $types $type] 0]]
+        lassign [dict get $type_worst $type base] base_far base_name base_group
+        lassign [dict get $type_worst $type dense] dense_far dense_name dense_group
+        set tiles [lsort -real -decreasing -stride 2 -index {1 1} [dict get $lost $type]]
+        set lost_tiles [expr {[llength $tiles] / 2}]
+        lappend results [format "  %s (%s): %d groups, worst %.1f um (%s to %s), in dense tiles %.1f um (%s to %s),\
+%d %s lost coverage" $type $master [dict size $held] $base_far $base_name $base_group $dense_far $dense_name \
+            $dense_group $lost_tiles [expr {$lost_tiles == 1 ? "tile" : "tiles"}]]
+        foreach {tile entry} $tiles {
+            lassign $entry count far far_name far_group kind limit
+            lassign [split $tile ,] column row
+            set x0 [expr {[um [$core xMin]] + $column * $pitch_um}]
+            set y0 [expr {[um [$core yMin]] + $row * $pitch_um}]
+            set x1 [expr {$x0 + $pitch_um}]
+            set y1 [expr {$y0 + $pitch_um}]
+            lappend results [format "    tile %s (x %.0f to %.0f um, y %.0f to %.0f um, %s): %d %s over %s um,\
+worst %.1f um (%s to %s)" $tile $x0 $x1 $y0 $y1 $kind $count [expr {$count == 1 ? "cell" : "cells"}] $limit \
+                $far $far_name $far_group]
+            lappend rows [join [list $type $master $tile [format %.2f $x0] [format %.2f $y0] [format %.2f $x1] \
+                [format %.2f $y1] $kind $limit $count [format %.1f $far] $far_name $far_group] \t]
+        }
+        lappend summary [format "# %s (%s): %d groups with an unused one, worst %.1f um, in dense tiles %.1f um" \
+            $type $master [dict size $held] $base_far $dense_far]
+    }
+    lappend results "coverage: [llength $rows] tiles lost coverage over all types"
+} elseif {[llength $centroids] == 0} {
     lappend misses "no full spare group, so no distance can be measured"
 } else {
     foreach inst [$block getInsts] {
@@ -446,6 +679,30 @@ if {[llength $centroids] == 0} {
             format "%s lies %.1f um from the nearest full group (%s), over %s um" $name $distance $group $limit
         }]
         report_misses "$label too far from a group" $lines
+    }
+}
+
+# Coverage file
+# Written only when the check passes, and the file of an earlier run is
+# removed at the start, so that the release notes never take a list of a
+# failed layout.
+if {$with_record} {
+    if {[llength $misses] == 0 && [catch {
+        set file [open $::env(SPARE_COVERAGE) w]
+        puts $file "# spare coverage per cell type of $::env(LAYOUT_DEF) with the used spares of $::env(USED_SPARES)"
+        puts $file "# limit $distance_limit um, $dense_limit um in dense tiles; tiles of $pitch_um um from the core's\
+lower left corner"
+        puts $file [join $summary \n]
+        puts $file [join {type master tile x0_um y0_um x1_um y1_um kind limit_um cells_over worst_um worst_cell
+            nearest_group} \t]
+        foreach row $rows {
+            puts $file $row
+        }
+        close $file
+    } error]} {
+        lappend misses "coverage not written to $::env(SPARE_COVERAGE): $error"
+    } elseif {[llength $misses] == 0} {
+        lappend results "coverage list: $::env(SPARE_COVERAGE)"
     }
 }
 

@@ -36,6 +36,8 @@ step grade-bench    make grade-bench-signoff
 step grade-tests    make grade-test
 step grade-flow     make grade-flow-ci
 step grade-early    make grade-early
+step metal-bench    make metal-bench-signoff
+step metal-tests    make metal-test METAL_TEST_PERIODS=6.510
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

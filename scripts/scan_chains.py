@@ -11,6 +11,8 @@ STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$", re.S)
 REPORT_LINE = re.compile(r"^chain (\d+): (\d+) flops")
+SPARE_NAME = re.compile(r"^spare_(g\d\d)_")
+RECORD_COLUMNS = ["cell", "master", "group", "use"]
 
 # Inputs of the kit's scan flops, since the netlist leaves out unconnected pins
 SCAN_FLOP_INPUTS = {
@@ -99,6 +101,35 @@ def tie_driven(net, instances, drivers, aliases):
     return len(driven) == 1 and instances[driven[0][0]][0] in ("sg13g2_tielo", "sg13g2_tiehi")
 
 
+def read_used_spares(path):
+    """Cells of a used-spares record: name to (master, group)."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"scan chains: no used-spares record: {error}")
+    rows = [line for line in lines if line.strip() and not line.startswith("#")]
+    if not rows or rows[0].split("\t") != RECORD_COLUMNS:
+        sys.exit(f"scan chains: {path} does not start with the columns {' '.join(RECORD_COLUMNS)}")
+    used = {}
+    for row in rows[1:]:
+        fields = row.split("\t")
+        if len(fields) != len(RECORD_COLUMNS) or not SPARE_NAME.match(fields[0]):
+            sys.exit(f"scan chains: unparsed line in {path}: {row}")
+        used[fields[0]] = (fields[1], fields[2])
+    return used
+
+
+def spare_use(name, pins, aliases):
+    """First pin of a spare cell on a net other than its own group's tie nets, or None."""
+    group = SPARE_NAME.match(name).group(1)
+    ties = re.compile(rf"^spare_{group}_(low|high)_\d+$")
+    for pin, net in sorted(pins.items()):
+        while net in aliases:
+            net = aliases[net]
+        if not ties.match(net):
+            return f"{pin} on {net}"
+    return None
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -107,20 +138,51 @@ def main():
     parser.add_argument("--report", help="stitching report with lines 'chain N: M flops'")
     parser.add_argument("--balance", type=int, default=4, help="largest difference of chain lengths")
     parser.add_argument("--plusargs", help="file for the testbench's plusargs")
+    parser.add_argument("--used-spares", help="record of the spare cells that a metal change uses (cell, master, "
+                        "group, use); its flops are scan flops")
+    parser.add_argument("--base", help="netlist whose chains these must equal once the used spare flops are "
+                        "taken out")
+    parser.add_argument("--write-report", help="stitching report to write from the chains traced here")
     args = parser.parse_args()
+    if args.base and not args.used_spares:
+        parser.error("--base needs --used-spares")
 
     instances, drivers, aliases = read_netlist(args.netlist)
+    used = read_used_spares(args.used_spares) if args.used_spares else {}
     all_scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf")}
-    spare_flops = sorted(name for name in all_scan_flops if name.startswith("spare_"))
+    used_flops = {name for name in all_scan_flops if name in used}
+    spare_flops = sorted(name for name in all_scan_flops if name.startswith("spare_") and name not in used_flops)
     scan_flops = all_scan_flops - set(spare_flops)
     plain_flops = sorted(name for name, (cell, _) in instances.items() if re.match(r"sg13g2_df", cell))
 
     misses = []
+
+    # Used spare cells against the record
+    if args.used_spares:
+        for name, (cell, pins) in sorted(instances.items()):
+            if not SPARE_NAME.match(name):
+                continue
+            use = spare_use(name, pins, aliases)
+            if name in used:
+                master, group = used[name]
+                if cell != master:
+                    misses.append(f"{name} is a {cell}, the used-spares record says {master}")
+                if group != SPARE_NAME.match(name).group(1):
+                    misses.append(f"{name} is listed in group {group} of the used-spares record")
+                if use is None:
+                    misses.append(f"{name} is in the used-spares record but still tied")
+            elif use is not None:
+                misses.append(f"spare cell {name} is used ({use}) but not in the used-spares record")
+        for name in sorted(set(used) - set(instances)):
+            misses.append(f"the used-spares record lists {name}, which the netlist does not hold")
+
     lengths = []
+    chains = []
     on_chain = defaultdict(int)
     print(f"{'chain':>5}  {'flops':>6}  {'latches':>7}  {'inverters':>9}  first and last flop")
     for chain in range(args.chains):
         elements, error = trace(chain, instances, drivers, aliases)
+        chains.append(elements)
         if error:
             misses.append(f"chain {chain}: {error}")
             lengths.append(None)
@@ -130,8 +192,9 @@ def main():
         inverters = [name for kind, name in elements if kind == "inverter"]
         for name in flops:
             on_chain[name] += 1
-            if name.startswith("spare_"):
-                misses.append(f"chain {chain}: spare flop {name} is stitched in")
+            if name.startswith("spare_") and name not in used_flops:
+                misses.append(f"chain {chain}: spare flop {name} is stitched in"
+                              + (" but not in the used-spares record" if args.used_spares else ""))
         lengths.append(len(flops))
         ends = f"{flops[0]} .. {flops[-1]}" if flops else "(none)"
         print(f"{chain:>5}  {len(flops):>6}  {len(latches):>7}  {len(inverters):>9}  {ends}")
@@ -152,6 +215,9 @@ def main():
         misses.append(f"{len(plain_flops)} flops without scan, e.g. {plain_flops[0]}")
     stitched_spares = [name for name in spare_flops if name in on_chain]
     print(f"scan flops in the netlist: {len(scan_flops)}, on chains: {len(on_chain) - len(stitched_spares)}")
+    if args.used_spares:
+        print(f"used spare flops in the netlist: {len(used_flops)}, on chains: "
+              f"{len([name for name in used_flops if name in on_chain])}")
 
     # Spare flops, every input tied
     untied = []
@@ -187,11 +253,45 @@ def main():
     if known and max(known) - min(known) > args.balance:
         misses.append(f"chains range from {min(known)} to {max(known)} flops, more than {args.balance} apart")
 
+    # Chains of the base netlist, with the used spare flops taken out
+    if args.base:
+        base_instances, base_drivers, base_aliases = read_netlist(args.base)
+        for chain in range(args.chains):
+            base, error = trace(chain, base_instances, base_drivers, base_aliases)
+            if error:
+                misses.append(f"chain {chain} of the base netlist: {error}")
+                continue
+            if chains[chain] is None:
+                continue
+            kept = [element for element in chains[chain] if element[1] not in used_flops]
+            if kept != base:
+                at = next((index for index, pair in enumerate(zip(kept, base)) if pair[0] != pair[1]),
+                          min(len(kept), len(base)))
+                here = kept[at][1] if at < len(kept) else "the end"
+                there = base[at][1] if at < len(base) else "the end"
+                misses.append(f"chain {chain}: differs from the base netlist beyond the used spare flops, "
+                              f"element {at} is {here} here and {there} there")
+            else:
+                flops = [name for kind, name in chains[chain] if kind == "flop"]
+                added = [f"{name} after {flops[index - 1] if index else 'scan_in'}"
+                         for index, name in enumerate(flops) if name in used_flops]
+                print(f"chain {chain}: the base netlist's {len(flops) - len(added)} flops in order, "
+                      f"with {', '.join(added) if added else 'no used spare flop'}")
+
     if args.plusargs and not any(length is None for length in lengths):
         with open(args.plusargs, "w") as file:
             file.write(f"+chains={args.chains}\n")
             for chain, length in enumerate(lengths):
                 file.write(f"+length{chain}={length}\n")
+
+    # Stitching report, written only from chains that passed
+    if args.write_report and not misses:
+        with open(args.write_report, "w") as file:
+            for chain, elements in enumerate(chains):
+                flops = [name for kind, name in elements if kind == "flop"]
+                latches = [name for kind, name in elements if kind == "latch"]
+                file.write(f"chain {chain}: {len(flops)} flops, {len(latches)} lockup latches, ends on {flops[-1]}\n")
+        print(f"stitching report: {args.write_report}")
 
     for miss in misses:
         print(f"SCAN CHAINS MISS: {miss}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift check of a stitched netlist: scripts/scan_shift.sh OUT_DIR NETLIST [STITCH_REPORT]
+# Scan shift check of a stitched netlist: [USED_SPARES=record] scripts/scan_shift.sh OUT_DIR NETLIST [STITCH_REPORT]
 set -euo pipefail
 
 if [[ $# -lt 2 || $# -gt 3 ]]; then
@@ -23,6 +23,11 @@ report_option=()
 if [[ -n $report ]]; then
     [[ -s $report ]] || { echo "SCAN SHIFT FAIL: no stitching report $report" >&2; exit 1; }
     report_option=(--report "$report")
+fi
+# The spare flops that a metal change uses are scan flops.
+if [[ -n ${USED_SPARES:-} ]]; then
+    [[ -s $USED_SPARES ]] || { echo "SCAN SHIFT FAIL: no used-spares record $USED_SPARES" >&2; exit 1; }
+    report_option+=(--used-spares "$USED_SPARES")
 fi
 rm -f "$out_dir/plusargs.f"
 if ! python3 "$root/scripts/scan_chains.py" "$netlist" "${report_option[@]}" \
