@@ -184,7 +184,7 @@ Register map
      - ID
      - R
      - local
-     - 0x504902NN
+     - 0x504902NN (0x504913NN from release 2.2)
    * - 0x004
      - CTRL
      - W, reads 0
@@ -289,7 +289,8 @@ Identification and control
      - 0x5049
    * -
      - [15:8]
-     - version, 0x02
+     - version, 0x02; from release 2.2 the grade in [15:12] and the revision
+       in [11:8] (section Release 2.2)
    * -
      - [7:0]
      - LANES
@@ -318,6 +319,9 @@ Identification and control
    * -
      - [6]
      - low energy, the search ended on a source below the energy floor
+   * -
+     - [7]
+     - capture gap, from release 2.2 (section Release 2.2); 0 before
    * -
      - [11:8]
      - sources reported, 0 to 8
@@ -1450,6 +1454,10 @@ made and routed in the metal and via layers.
    spare) and the scan shift check, and prove the routed netlist equal to the
    changed RTL.
 
+Used cells keep their names, since sign-off's frozen check compares cells by
+name and place, and the project's checks take the change's record of the cells
+it used. Release 2.2 is made this way; its section below gives the details.
+
 Integration notes of 2.1
 ------------------------
 
@@ -1592,3 +1600,18 @@ Where requests meet, in 2.2
    * - a gap in the cycle of sample 4,095
      - impossible: sample 4,095 is a valid sample. A cycle without cap_valid
        right after it doesn't count.
+
+Integration notes of 2.2
+------------------------
+
+The die, pins, supply straps, keep-outs, layers and abstract are 2.1's, so 2.2
+drops into 2.1's place with no change to the chip (make metal-check-abstract,
+and sign-off's frozen check of ports, pins, pin order, outline, base layers,
+placement and the clock tree against the routed 2.1 layout). Every base layer
+of the 2.2 GDS, and TopVia1 and TopMetal1, equal 2.1's. Port timing is 2.1's
+within 10 ps. The hand-off views of 2.2 are 2.1's set, in build/views_2_2, with
+the spare map of the groups and cells that are left.
+
+Software that must run on every part reads the ID first. On 2.2, STATUS[7]
+after DONE tells whether the capture behind the results was contiguous. A
+driver that gates the front end's cap_valid without gaps sees it stay 0.
