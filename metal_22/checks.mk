@@ -27,7 +27,7 @@ $(METAL_CHECKS)/6_placed.def: $(METAL_RESULTS)/6_final.odb eco/write_placed_def.
 # still hold an unused cell of it, and the tiles that lost it are listed in
 # METAL_COVERAGE for the release notes and the spare map.
 metal-check-spares: $(METAL_RESULTS)/6_final.odb scripts/check_spares.tcl $(METAL_USED_SPARES)
-	mkdir -p $(METAL_CHECKS)
+	mkdir -p $(METAL_CHECKS) $(dir $(METAL_COVERAGE))
 	SPARE_GROUPS="$(SPARE_GROUPS)" SPARE_DISTANCE_UM="$(SPARE_DISTANCE_UM)" \
 	    SPARE_DENSE_DISTANCE_UM="$(SPARE_DENSE_DISTANCE_UM)" SPARE_DENSE_UNITS="$(SPARE_DENSE_UNITS)" \
 	    SPARE_STRIP="$(SPARE_STRIP)" USED_SPARES=$(METAL_USED_SPARES) SPARE_COVERAGE=$(METAL_COVERAGE) \
@@ -66,7 +66,7 @@ metal-check-scan-shift: $(METAL_RESULTS)/6_final.odb $(METAL_STITCH_REPORT)
 # Only Metal1 to Metal5 and Via1 to Via4 may differ. The layers that do are
 # written to METAL_GDS_LAYERS for the mask list.
 metal-check-gds: $(SPARE_RESULTS)/6_final.gds $(METAL_CHECK_GDS) scripts/compare_gds_layers.py
-	mkdir -p $(METAL_CHECKS)
+	mkdir -p $(METAL_CHECKS) $(dir $(METAL_GDS_LAYERS))
 	python3 scripts/compare_gds_layers.py --threads $(NUM_CORES) --changed $(METAL_GDS_LAYERS) \
 	    $(SPARE_RESULTS)/6_final.gds $(METAL_CHECK_GDS)
 

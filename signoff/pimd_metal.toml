@@ -94,12 +94,14 @@ command = "make metal-check-abstract"
 says = "ABSTRACT DIFFERS: pin VDD: shapes"
 needs = ["build/views/pimd.lef", "build/views_2_2/pimd.lef"]
 
+# The record's faults drop a row from the stage's record where it stands (the
+# fault runs work in a copy of the project).
 # The floorplan and scan check counts the used spare flop on its chain, from
 # the stage's record; a flop on a chain that the record leaves out fails.
 [[fault]]
 name = "metal_flop_off_record"
-build = "python3 tests/faults/metal_record_drop.py build/metal_22/plan/used_spares.tsv build/checks/metal_22/faults/used_spares_no_flop.tsv spare_g15_flop_0"
-command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-floorplan METAL_USED_SPARES=build/checks/metal_22/faults/used_spares_no_flop.tsv"
+build = "python3 tests/faults/metal_record_drop.py build/metal_22/plan/used_spares.tsv build/metal_22/plan/used_spares.tsv spare_g15_flop_0"
+command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-floorplan"
 says = "spare flop spare_g15_flop_0 is on chain 1 but not in the used-spares record"
 needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "build/metal_22/plan/used_spares.tsv"]
 
@@ -107,8 +109,8 @@ needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "build/metal_22/plan/
 # with the record's flops taken out.
 [[fault]]
 name = "metal_chain_off_record"
-build = "python3 tests/faults/metal_record_drop.py build/metal_22/plan/used_spares.tsv build/checks/metal_22/faults/used_spares_no_flop.tsv spare_g15_flop_0"
-command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb -o build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-scan-shift METAL_USED_SPARES=build/checks/metal_22/faults/used_spares_no_flop.tsv"
+build = "python3 tests/faults/metal_record_drop.py build/metal_22/plan/used_spares.tsv build/metal_22/plan/used_spares.tsv spare_g15_flop_0"
+command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb -o build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-scan-shift"
 says = "chain 1: spare flop spare_g15_flop_0 is stitched in but not in the used-spares record"
 needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "$flow/results/ihp-sg13g2/pimd/base/6_final.v", "build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.odb", "build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.v", "build/metal_22/plan/used_spares.tsv"]
 
@@ -116,22 +118,22 @@ needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "$flow/results/ihp-sg
 # on a used cell that the record leaves out.
 [[fault]]
 name = "metal_gate_off_record"
-build = "python3 tests/faults/metal_record_drop.py build/metal_22/plan/used_spares.tsv build/checks/metal_22/faults/used_spares_no_nor2.tsv spare_g15_nor2_1"
-command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-spares METAL_USED_SPARES=build/checks/metal_22/faults/used_spares_no_nor2.tsv METAL_COVERAGE=build/checks/metal_22/faults/coverage.tsv"
+build = "python3 tests/faults/metal_record_drop.py build/metal_22/plan/used_spares.tsv build/metal_22/plan/used_spares.tsv spare_g15_nor2_1"
+command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-spares"
 says = "SPARE CHECK FAIL: spare_g15_nor2_1 is used (A on metal22_gap_set) but not in the used-spares record"
 needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "$flow/results/ihp-sg13g2/pimd/base/6_final.def", "build/metal_22/plan/used_spares.tsv"]
 
 [[fault]]
 name = "metal_unrecorded_use"
 build = "make metal-fault-def FAULT_SCRIPT=tests/faults/metal_spare_unrecorded_use.tcl"
-command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-spares METAL_COVERAGE=build/checks/metal_22/faults/coverage.tsv"
+command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-spares"
 says = "SPARE CHECK FAIL: spare_g00_nand2_0 is used (A on metal22_gap) but group g00 is held to the whole mix"
 needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "$flow/results/ihp-sg13g2/pimd/base/6_final.def", "build/metal_22/plan/used_spares.tsv"]
 
 # The GDS comparison fails on any base-layer shape that differs from 2.1's.
 [[fault]]
 name = "metal_base_layer_shape"
-build = "python3 tests/faults/metal_gds_base_shape.py $flow/results/ihp-sg13g2/pimd/base/6_final.gds build/checks/metal_22/faults/base_shape.gds"
-command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb -o build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-gds METAL_CHECK_GDS=build/checks/metal_22/faults/base_shape.gds METAL_GDS_LAYERS=build/checks/metal_22/faults/gds_layers.tsv"
+build = "python3 tests/faults/metal_gds_base_shape.py $flow/results/ihp-sg13g2/pimd/base/6_final.gds $flow/results/ihp-sg13g2/pimd/base/6_final.gds"
+command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb -o build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.odb metal-check-gds"
 says = "GDS LAYERS FAIL: 1/0 Activ.drawing (base layer) differs"
 needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.gds", "build/spare_21/flow/results/ihp-sg13g2/pimd/base/6_final.gds"]
