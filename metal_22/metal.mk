@@ -202,11 +202,12 @@ metal-check-nets: $(METAL_RESULTS)/6_final.odb spare/compare_nets.py
 
 # The frozen exceptions of signoff/pimd_metal.toml are the used spare cells
 # that join the clock tree, from the stage's record.
+METAL_TOML ?= signoff/pimd_metal.toml
 metal-check-except: $(METAL_PLAN)/change.tsv
-	python3 -c 'import sys, tomllib; listed = tomllib.load(open("signoff/pimd_metal.toml", "rb"))["frozen"]["except"]; \
+	python3 -c 'import sys, tomllib; listed = tomllib.load(open("$(METAL_TOML)", "rb"))["frozen"]["except"]; \
 	    rows = [line.split("\t") for line in open("$(METAL_PLAN)/change.tsv") if not line.startswith(("#", "cell\t"))]; \
 	    made = sorted({cell for cell, pin, net in rows if pin == "CLK"}); \
-	    sys.exit(0 if sorted(listed) == made else "frozen exceptions in signoff/pimd_metal.toml differ from the change: " \
+	    sys.exit(0 if sorted(listed) == made else "frozen exceptions in $(METAL_TOML) differ from the change: " \
 	    + " ".join(sorted(set(listed) ^ set(made))))'
 	@echo "frozen exceptions match the change's new clock sinks"
 
