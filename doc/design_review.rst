@@ -489,8 +489,11 @@ with the fix and what covers it. No requirement was eased.
        type, and the tiles that lost coverage are listed with their
        distances in the spare map and the release notes.
      - make metal-check-spares with the stage's record, seen to fail on a
-       used cell left out of the record
-     - see the release notes of 2.2 for the tiles that lost coverage
+       used cell left out of the record and on a used cell in a group held to
+       the mix (faults of pimd_metal)
+     - passes: 60 groups whole; three tiles lost coverage for the a21oi, the
+       o21ai, the NAND2 or the inverter, at 204.8 um, 200.9 um and 107.4 um
+       (dense), listed in the release notes of 2.2
    * - M-5
      - In the clock fallback the group's clock buffer joins the tree, but the
        plan made exceptions only for new or moved sinks. Its input joins the

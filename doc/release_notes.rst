@@ -2,6 +2,161 @@
 Pterosaur-PIMD release notes
 =============================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the capture-gap bit STATUS[7] and an ID that
+reads the grade and the revision (0x504913NN), made in the metal and via
+layers alone: every 2.1 cell keeps its place, size and name, fill included,
+and 2.2 parts are built from 2.1's base-layer masks. ``make signoff-2.2`` in a
+clean checkout (run S16, commit 4258aec with the fault entries of 3d0431d)
+rebuilt the five layouts, the 2.2 DEF identical to layout M4, and ended with
+SIGNOFF PASS, 31 checks, in 142 minutes. The release run S17
+(``signoff run signoff/pimd_metal.toml --release``) passed on the build and
+record of S16 with nothing open, 32 checks, in 28 minutes. Run S14
+signed off 1.0, 2.0, 1.1 and 2.1 again from a clean checkout of 1884885.
+
+What changed
+------------
+
+* STATUS[7] is set by a cycle without cap_valid between sample 0 and sample
+  4,095 of a capture, cleared by START and a core reset, kept by RERUN and
+  ABORT (doc/interface.rst, section Release 2.2).
+* ID[15:12] is the grade (1 for 153.6 MHz) and ID[11:8] the revision (3). 2.0
+  and 2.1 parts read 0x504902NN, like 1.1, which is their limitation.
+* The change uses 15 spare cells in three groups: the gap register and its
+  logic in g15 (a flop, two NOR2, an inverter, an a21oi and the buffer), the
+  STATUS bit in g29 (a NAND2, two inverters and an a21oi) and the ID in g55
+  (two NAND2, two inverters and an o21ai). The cells keep their names.
+* The gap flop hangs on clknet_leaf_262_clk_core and joins scan chain 1 after
+  u_core.u_subtract.operand_a[2][4]: the chains hold 1,916, 1,916, 1,916 and
+  1,915 flops.
+* 39 nets are rerouted: 15 new and 24 of 2.1's; every other 2.1 net keeps its
+  wiring word for word.
+* The hand-off views of 2.2 are in ``build/views_2_2``, with the spare map of
+  what is left. The abstract equals 1.0's.
+
+Masks
+-----
+
+The layer-by-layer comparison of the 2.1 and 2.2 GDS (make metal-check-gds)
+finds these layers changed: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and
+Via4, eight masks. Metal1 has 15 more shapes in 2.2 whose area 2.1 already
+covers, so its mask is the same. Every base layer (wells, Activ, implants,
+GatPoly, Cont), TopVia1, TopMetal1 and the other layers are 2.1's.
+
+Spare cells left
+----------------
+
+60 groups are whole. g15, g29 and g55 keep their unused cells tied as before.
+Coverage, measured per cell type to the nearest group with an unused cell of
+that type (make metal-check-spares), is 2.1's for the flops, the clock
+buffers, the mux and the XOR2. These tiles of 100 um (column, row from the
+core's lower left corner) lost coverage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 18 34
+
+   * - cell type
+     - tile
+     - limit
+     - farthest cell
+     - nearest group with one
+   * - a21oi, inverter
+     - 11,7
+     - 200 um
+     - 204.8 um
+     - g28 (7 cells over)
+   * - a21oi, inverter
+     - 10,7
+     - 200 um
+     - 200.9 um
+     - g28 (1 cell over)
+   * - o21ai, NAND2, inverter
+     - 14,11 (dense)
+     - 100 um
+     - 107.4 um
+     - g50 (13 cells over)
+
+The buffer and the NOR2 reach 198.5 um at worst, within the limit.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 8
+
+   * - figure
+     - release 2.2 (release 2.1)
+     - run
+   * - clk_core setup slack
+     - +0.0510 ns (+0.0510 ns) at 6.510 ns, func, slow, capture input
+     - S16
+   * - hold slack
+     - +0.0242 ns (+0.0241 ns), fast, capture input
+     - S16
+   * - the change's own paths, worst
+     - +0.437 ns setup (slow), +0.111 ns hold (fast)
+     - M4
+   * - worst change of any other 2.1 endpoint
+     - -8.3 ps setup at the slow corner, -2.4 ps at the fast corner (limit
+       10 ps)
+     - M4
+   * - cells added, moved, removed, resized
+     - 0, 0, 0, 0
+     - S16
+   * - nets rerouted
+     - 39: 15 new, 24 of 2.1's; 2.1's other 54,325 nets word for word the
+       same
+     - S16, M4
+   * - spare cells used, left
+     - 15 in g15, g29 and g55; 1,182 left, 60 groups whole
+     - S16
+   * - power on the workload
+     - 50.39 mW (50.38 mW), typical corner
+     - S16
+   * - static IR drop
+     - 0.308% of 1.2 V (3.70 mV) (0.308%)
+     - S16
+   * - scan chains
+     - 1,916, 1,916, 1,916, 1,915 flops; 125 spare flops on none
+     - S16
+   * - mutants caught, all and control
+     - 93.3%, 90.0% (93.3%, 90.0%) by the locked bench; 100% of all with
+       the gap and grade runs
+     - S16
+   * - lines and branches covered
+     - 99.7%, 98.8% by the locked bench; 99.7%, 98.9% with all runs
+     - S16
+
+Known limitations and weaknesses
+--------------------------------
+
+Those of release 2.1 below hold for 2.2, with these changes and additions:
+
+* The advice of 2.1 to rename a used spare cell is withdrawn. The frozen check
+  compares cells by name and place, so used cells keep their names, and the
+  floorplan and scan check, the scan shift check and the spare check take the
+  change's record of used cells (build/metal_22/plan/used_spares.tsv).
+* The worst other endpoint loses 8.3 ps against the limit of 10 ps, on the
+  APB read data's slow decode paths; the first three routes of the change lost
+  up to 40.1 ps (runs/metal_22.rst). The figures are the project's own, on
+  sign-off's extractor and scaling.
+* A tapped 2.1 net is routed whole, so its old wire moves as well; the plan
+  takes the copy of each function that disturbs the least wire.
+* The gap flop's leaf takes 200 um more wire and its other eight sinks' clock
+  comes 34 ps later at the slow corner; their paths meet with margin (the
+  decimated basis read registers, +0.437 ns).
+* The plan finds 2.1's nets by random simulation; a wrong match would be
+  caught by the proof of the planned netlist, which passes.
+* The hand-made mutants of the new lines leave two survivors, both without a
+  test that could catch them (tb/survivors.rst).
+* The RTL check leaves tree_carry_q[0][28..29] to random cycles, as in 2.0.
+* The coverage of three tiles is past its limit for some gate types (above).
+
+
 Release 2.1
 ===========
 
@@ -108,8 +263,10 @@ Those of release 2.0 below hold for 2.1, with these additions:
 * The floorplan, scan shift and spare checks know the spare cells by their
   names (``spare_*``). A spare flop that a later change stitches into a chain
   would fail them as a spare on a chain, so the change renames the cells it
-  uses, which needs no base layer.
-* A metal-only change that uses the groups is not tried in this release.
+  uses, which needs no base layer. (Withdrawn in release 2.2: used cells keep
+  their names and the checks take the change's record.)
+* A metal-only change that uses the groups is not tried in this release
+  (release 2.2 is the first).
 
 
 Release 2.0

@@ -79,7 +79,9 @@ Run M4: the ID read decoded once (release 2.2)
 The ID logic in g55 tapped transfer_start and the ID decode twice each. It now
 decodes the read once (a NAND2) and ORs it into each bit with a NAND2, bit 8 on
 the o21ai with both A inputs joined, which halves the branches into the decode
-logic. 39 nets, 35 of them routed, four tie nets trimmed; no violation::
+logic. 39 nets, 35 of them routed, four tie nets trimmed; no violation. The
+2.2 DEF (sha256 6ef50185...) is the same whenever the stage runs again from the
+committed files::
 
    METAL: 54321 nets held as special wiring, 35 nets to route
    SLACK SPLIT PASS: own endpoints meet, no other endpoint lost more than 0.01 ns
@@ -99,6 +101,43 @@ fast corner is the same registers' scan input. Twelve own endpoints are untimed:
 scan-enable pins held by the modes and reset pins tied high. The worst other
 endpoints are the APB read data inputs, on the slow decode paths above, at
 -8.3 ps (apb_prdata[17]) and -7.7 ps (apb_prdata[14]).
+
+Masks
+-----
+
+make metal-check-gds flattens both GDS from the top cell and compares them layer
+by layer (33 layers, 299 s); only these differ, all within Metal1 to Metal5 and
+Via1 to Via4:
+
+============== ============= ============= ============= ==============
+layer          shapes (2.1)  shapes (2.2)  XOR polygons  XOR area (um2)
+============== ============= ============= ============= ==============
+Via1 (19/0)    3,774,012     3,774,027     86            2.1
+Metal2 (10/0)  4,610,016     4,610,229     215           243.9
+Via2 (29/0)    1,811,213     1,811,289     312           10.9
+Metal3 (30/0)  1,849,852     1,850,323     240           380.1
+Via3 (49/0)    921,585       921,752       191           6.9
+Metal4 (50/0)  232,927       233,705       195           446.7
+Via4 (66/0)    393,239       393,433       212           7.7
+Metal5 (67/0)  61,835        62,192        104           411.0
+============== ============= ============= ============= ==============
+
+Metal1 holds 15 more shapes in 2.2, all inside 2.1's Metal1 (XOR empty), so
+its mask is unchanged: eight masks change. Every base layer (NWell, Activ, the
+implants, GatPoly, Cont), TopVia1, TopMetal1 and every other layer are
+2.1's.
+
+Checks seen to fail
+-------------------
+
+Each own check of the stage was run once on a bad input. The slack split
+failed on M1 to M3 as recorded above. The net check, given a pattern without
+the old D net of STATUS bit 7, printed ``NET CHECK FAIL`` with ``_08578_``
+listed. The check of the frozen exceptions, given a copy of the configuration
+that names spare_g15_flop_1, printed ``frozen exceptions in ... differ from the
+change: spare_g15_flop_0 spare_g15_flop_1``. The record, spare and GDS checks
+are sign-off's six faults of pimd_metal, all caught (run S15). The gap runs
+fail on 2.1's RTL (doc/design_review.rst, row M-1).
 
 What was not tried
 ------------------

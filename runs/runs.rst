@@ -101,4 +101,28 @@ S12   7347d73,   make signoff in a clean checkout, four       SIGNOFF PASS for 1
       ec4f1cc    releases, 2.1 recorded                       31 pass), 184 min; signoff_runs.rst
 S13   ec4f1cc    2.1 sign-off --release on the build and      SIGNOFF PASS, 32 pass, nothing open, 26 min;
                  record of S11                                signoff_runs.rst
+M0    (working)  2.2 gate change planned on 2.1's netlist,    planned netlist equal to the patched RTL (16 s);
+                 proved before routing                        runs/metal_22.rst
+M1    (working)  2.2 stage, nearest taps, 3x spacing          own paths meet; others -40.1 ps (hold), -14.5 ps
+                                                              (recovery); runs/metal_22.rst
+M2    (working)  taps by the wire they disturb, 5x spacing    worst other -17.6 ps (apb_prdata[15]);
+                                                              runs/metal_22.rst
+M3    (working)  tie nets trimmed, no tie-high in the ID      worst other -11.3 ps (apb_prdata[14]);
+                                                              runs/metal_22.rst
+M4    5a613c1    ID read decoded once (release 2.2)           own +0.437 / +0.111 ns; others -8.3 ps slow,
+                                                              -2.4 ps fast; runs/metal_22.rst
+Q1    (working)  2.2 sign-off: frozen, equiv, rtl, slack,     all 7 pass: setup +0.051, hold +0.024 ns, 17 min
+                 clocks, electrical, constrained on M4
+F2    3d0431d    2.2 sign-off: faults, in the working tree    6 of 6 caught, 12 min (the first try on e9c05ac
+                                                              failed: the commands needed the fault's files)
+C6    4258aec    make ci in a fresh clone                     16 passed, 0 failed, 13.6 min (beside S14 and S16)
+C7    8b696f7    make ci in a fresh clone                     16 passed, 0 failed, 14.7 min (beside S17)
+S14   1884885    make signoff in a clean checkout, 1.0, 2.0,  SIGNOFF PASS for all four (31, 32, 32, 32 pass),
+                 1.1 and 2.1                                  190 min; signoff_runs.rst
+S15   3d0431d    whole 2.2 sign-off in the working tree,      killed for want of memory after 26 min, 22 checks
+                 --record                                     passed; signoff_runs.rst
+S16   4258aec,   make signoff-2.2 in a clean checkout,        SIGNOFF PASS, 31 pass, 142 min;
+      3d0431d    --record                                     signoff_runs.rst
+S17   3d0431d    2.2 sign-off --release on the build and      SIGNOFF PASS, 32 pass, nothing open, 28
+                 record of S16                                min; signoff_runs.rst
 ===== ========== ============================================ ====================================================

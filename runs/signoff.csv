@@ -47,6 +47,22 @@ pimd_eco,setup_slack_ns,1.00221
 pimd_eco,synth_cells,39762
 pimd_eco,timed_endpoints,32190
 pimd_eco,wire_length_um,2.78363e+06
+pimd_metal,bench_coarse_cycles,49183
+pimd_metal,bench_lanes,2
+pimd_metal,cell_area_um2,933115
+pimd_metal,coarse_lane_cycles,98366
+pimd_metal,core_area_um2,2.8934e+06
+pimd_metal,die_area_um2,3.04598e+06
+pimd_metal,excepted_endpoints,5952
+pimd_metal,exceptions,10
+pimd_metal,hold_slack_ns,0.024153
+pimd_metal,max_delays_ns,6.51
+pimd_metal,period_ns,6.51
+pimd_metal,power_mw,50.3946
+pimd_metal,setup_slack_ns,0.051023
+pimd_metal,synth_cells,44627
+pimd_metal,timed_endpoints,36844
+pimd_metal,wire_length_um,2.97829e+06
 pimd_spare,bench_coarse_cycles,49183
 pimd_spare,bench_lanes,2
 pimd_spare,cell_area_um2,933115

@@ -646,3 +646,102 @@ tied spare flops), goals 7 of 7, faults 5 of 5, DRC with the kit's extra rules
 in 3,364 s. Its 16 figures under pimd_spare equal those that S11 wrote, which
 the release commit keeps; the record checks of 1.0, 2.0 and 1.1 passed against
 their committed rows.
+
+Run S14: make signoff of 1.0, 2.0, 1.1 and 2.1 from a clean checkout
+--------------------------------------------------------------------
+
+``make signoff`` in a fresh clone of commit 1884885 (release 2.1), with an
+empty build folder and an empty HOME, 190 minutes. It rebuilt the four
+layouts and signed them off two at a time while release 2.2 was made in the
+working tree:
+
+.. code-block:: text
+
+   release 1.0: exit 0
+   SIGNOFF PASS pimd: 31 passed; not applicable: frozen, rebuilt, levels
+   release 2.0: exit 0
+   SIGNOFF PASS pimd_153: 32 passed; not applicable: rebuilt, levels
+   release 1.1: exit 0
+   SIGNOFF PASS pimd_eco: 32 passed; not applicable: rebuilt, levels
+   release 2.1: exit 0
+   SIGNOFF PASS pimd_spare: 32 passed; not applicable: rebuilt, levels
+
+The record check of each release passed against its committed rows. The
+commits after 1884885 change shared check scripts (the floorplan and scan
+check, the scan chain report, the scan shift and spare checks, the spare map
+and the net check) only where a record of used spares is given; the floorplan
+and scan check of 1.0, and the spare, net and floorplan checks of 2.1, were run
+again with the final scripts in the working tree and print what they printed
+before.
+
+Run S15: the whole 2.2 sign-off in the working tree (failed)
+------------------------------------------------------------
+
+``signoff run signoff/pimd_metal.toml --record`` on layout M4, beside the
+second pair of S14 and the layouts of S16. After 26 minutes, with 22 checks
+passed, the kernel's out-of-memory handler killed it: with the two runs of
+S14 and the own checks of S16 the machine's 47 GB ran out. A watchdog then
+paused S16 whenever less than 4 GB was free (once, for four minutes), and S16
+took the place of S15 as the recorded run.
+
+Run S16: make signoff-2.2 from a clean checkout
+-----------------------------------------------
+
+``make signoff-2.2 SIGNOFF_FLAGS_2_2=--record`` in a fresh clone of commit
+4258aec, with an empty build folder and an empty HOME, 142 minutes. While
+its layouts were building, the clone was fast-forwarded to commit 3d0431d,
+which changes the fault entries of signoff/pimd_metal.toml and two folder
+lines of metal_22/checks.mk, so that its checks and sign-off ran with them.
+It rebuilt the five layouts, the 2.2 DEF identical to layout M4 (sha256
+6ef50185...), built the views of the five releases, and passed the own checks
+of 2.2 (slack split, net check, exception check, GDS layers, spare check,
+floorplan and scan check, four-state, scan shift, candidate ports,
+equivalence, views, abstract and the gap runs):
+
+.. code-block:: text
+
+   SLACK SPLIT PASS: own endpoints meet, no other endpoint lost more than 0.01 ns
+   NET CHECK PASS: every net of the start is unchanged, but those the pattern names
+   frozen exceptions match the change's new clock sinks
+   GDS LAYERS PASS: no layer outside Metal1 to Metal5 and Via1 to Via4 differs
+   used spare cells 15 in the layout, 15 in the record, groups with used cells g15 g29 g55
+   SPARE CHECK PASS
+   scan chains 1916, 1916, 1916, 1915 of 7663 scan flops
+   used spare flops 1: spare_g15_flop_0 on chain 1
+   FLOORPLAN CHECK PASSED
+   SCAN SHIFT PASS
+   PASS  slack        39 of 39 items passed, 276 s
+   PASS  equiv        6 of 6 items passed, 338 s
+   PASS  frozen       12 of 12 items passed, 520 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  mutants      2 of 2 items passed, 994 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+   PASS  rtl          7 of 7 items passed, 1104 s
+   PASS  drc          3 of 3 items passed, 3411 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 498 s
+   SIGNOFF PASS pimd_metal: 31 passed; not applicable: rebuilt, levels, record
+
+Setup +0.0510 ns and hold +0.0242 ns, both at the capture inputs as in 2.1;
+power 50.39 mW, IR drop 0.308%, clock skew 0.596 ns, 54,756 placed cells, 39
+nets rerouted. The DRC ran the kit's extra rules too. Its 16 figures under
+pimd_metal in runs/signoff.csv are the ones the release commit keeps.
+
+Run S17: the release run of 2.2
+-------------------------------
+
+``signoff run signoff/pimd_metal.toml --release`` on the build and record of
+S16, in the clone at commit 3d0431d, 28 minutes:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       12 of 12 items passed
+   PASS  drc          3 of 3 items passed, 1165 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 531 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pimd_metal: 32 passed; not applicable: rebuilt, levels
+
+Nothing was open. The release run's DRC leaves out the kit's extra rules, which
+S16 ran on the same GDS and passed.
