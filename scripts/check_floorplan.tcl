@@ -552,6 +552,64 @@ if {$stitched - $spares_stitched != $scan_flops} {
     lappend misses "chains hold [expr {$stitched - $spares_stitched}] of $scan_flops scan flops"
 }
 
+# Clock gates
+# In shift every gate must pass the clock, so each test enable comes from
+# scan_en through buffers, or pairs of inverters that repair put in, alone. A
+# gate without a test enable fails too.
+proc port_behind_buffers {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [expr {$inverted ? "inverted [$bterm getName]" : [$bterm getName]}]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            return "[$inst getName] ($master)"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+set gates 0
+set gates_off 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*lgcp* $master]} {
+        continue
+    }
+    incr gates
+    set test_pin [$inst findITerm SCE]
+    if {$test_pin eq "NULL"} {
+        incr gates_off
+        lappend misses "clock gate [$inst getName] ($master) has no test enable"
+        continue
+    }
+    set source [port_behind_buffers [$test_pin getNet]]
+    if {$source ne "scan_en"} {
+        incr gates_off
+        if {$gates_off <= 5} {
+            set shown [expr {$source eq "" ? "no port" : $source}]
+            lappend misses "clock gate [$inst getName] has its test enable on $shown, not scan_en"
+        }
+    }
+}
+if {$gates_off > 5} {
+    lappend misses "... [expr {$gates_off - 5}] more clock gates with the test enable off scan_en"
+}
+lappend results "clock gates $gates, [expr {$gates - $gates_off}] with the test enable on scan_en"
+
 # Spare flops
 # Every input must sit on a net that a tie cell drives and nothing else.
 proc tie_driven {net} {
