@@ -11,6 +11,7 @@ synthesis_tool=${SYNTHESIS_TOOL:-gatesyn}
 equivalence_tool=${EQUIVALENCE_TOOL:-eqcheck}
 threads=${EQUIVALENCE_THREADS:-4}
 budget=${EQUIVALENCE_BUDGET_S:-1800}
+clock_gates=${EQUIVALENCE_CLOCK_GATES:-}
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath "$2")
@@ -79,6 +80,14 @@ EOF
 # crossings go unchecked here. Scan is held off, and test_mode low, which is the
 # functional mode that the RTL describes.
 lib_list=$(printf "'%s', " "${libs[@]}")
+# EQUIVALENCE_CLOCK_GATES=as_enables takes each library clock gate of the netlist
+# as its registers' enable, for a reference without those gates.
+gate_line=
+case $clock_gates in
+    "") ;;
+    as_enables) gate_line="clock_gates: as_enables" ;;
+    *) echo "EQUIVALENCE FAIL: EQUIVALENCE_CLOCK_GATES=$clock_gates is not as_enables" >&2; exit 1 ;;
+esac
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['reference/pimd.v', 'reference/pimd.v.boxes']
@@ -96,6 +105,7 @@ budget_wall_s: $budget
 threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
+${gate_line}
 EOF
 
 # Proof
