@@ -193,6 +193,7 @@ include eco/eco.mk
 include grade_153/grade.mk
 include spare/spare.mk
 include metal_22/metal.mk
+include power_23/power.mk
 
 .PHONY: clean clean-flow
 clean: clean-flow clean-views
