@@ -7,7 +7,8 @@ again once its details were settled. Each row below is a fault shown with a
 concrete case (DR rows from the first review, R2 rows from the second, F rows
 from the layout flow, C rows from reading the first signed-off layout, V
 from the hand-off views, G from the review of the 153.6 MHz grade's plan and
-S from the review of the spare cells of release 2.1),
+S from the review of the spare cells of release 2.1, M from that of the
+metal-only change of 2.2 and P from that of the low-power respin of 2.3),
 with the fix and what covers it. No requirement was eased.
 
 .. list-table::
@@ -506,3 +507,59 @@ with the fix and what covers it. No requirement was eased.
        of the mean, so the only exception is the flop itself.
      - frozen check of pimd_metal; sign-off's fanout check
      - passes (frozen 12 of 12 items, one clock-tree exception)
+   * - P-1
+     - A check that a gated bank changes only while its gate is enabled cannot
+       fail, since a closed gate gives the bank no edge. With RERUN's clear
+       left out of the candidate file's enable, 2.2 zeroes the 16 entries and
+       2.3 would keep the last search's entries, and such a check would pass.
+     - medium
+     - The power patch keeps 2.2's next value of each gated bank as a named
+       signal, and an assertion fails when the gate's enable is low in a cycle
+       where that next value differs from the bank's value. Each assertion is
+       seen to fail once on an enable with one term removed.
+     - the 2.3 bench and gap runs with the assertions live; make
+       power-mutants (one run per row of power_23/enable_mutants.tsv); the
+       equivalence proof against 2.2's RTL
+     - open: the gates of the core, feeder, SRAM read registers, sequencer
+       and APB block have their assertions and pass the runs (runs/power_23.rst,
+       W2); the candidate file's and peak unit's gates are not written, and the
+       proof has not run
+   * - P-2
+     - Gates that synthesis infers come out with their test enable on a tie-low
+       cell, and the scan swap touches only flops, so in shift such a gate
+       passes the clock only when shifted data opens it and the chain is
+       corrupted. Shift timing and equivalence with scan held off do not show
+       it.
+     - medium
+     - All 2.3 gates are instantiated with their test enable on scan_en. The
+       2.3 flow adds a step that connects the test enable of every clock gate
+       found by query to scan_en, and the floorplan and scan check fails on a
+       gate whose test enable is on any other net.
+     - the floorplan and scan check, seen to fail on 1.0's placed design with
+       the capture gate's test enable moved to a tie-low net; the scan shift
+       simulation of the routed 2.3 netlist
+     - open: the check holds 1.0 to 2.2 (four gates each) and fails on the
+       fault; 2.3 is not laid out yet
+   * - P-3
+     - The plan kept the capture registers on a late clock, but 2.0 as built
+       clocks them at the registers' mean (capture clock offset 0), because
+       the 0 ns minimum input delay is bought back with hold delay. A 2.3
+       layout with 0.4 ns of late clock would end near -0.03 ns.
+     - low
+     - The capture registers stay on an ungated branch at the registers' mean
+       latency, and the specification's 2.0 text now says so.
+     - sign-off timing of pimd_power (capture inputs, setup slow and hold
+       fast)
+     - open: the text is corrected; 2.3 is not signed off
+   * - P-4
+     - A read enable "delayed to the data's cycle" reads as cycle t+2, which
+       opens the read register's gate a cycle late, so the feeder, which takes
+       the word in its arrival cycle, would take the previous word.
+     - low
+     - The read enable of cycle t, registered once, opens the gate in cycle
+       t+1, so the register loads at the edge that ends t+1, as in 2.2.
+     - the 2.3 bench (the feeder's and subtraction unit's reads); the
+       read_gate_covers assertions of the six SRAM read registers; the proof
+       against 2.2's RTL
+     - open: the bench runs pass with the assertions live and both mutated
+       read enables fire them (W2); the proof has not run

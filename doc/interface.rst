@@ -1529,6 +1529,10 @@ the grade to choose VELOCITY and its time-outs.
      - 0x504913NN
      - 1, 153.6 MHz
      - 3
+   * - 2.3
+     - 0x504914NN
+     - 1, 153.6 MHz
+     - 4
 
 2.0 and 2.1 parts can't be told from 1.1 parts by their ID: that is their
 limitation, and a driver must learn the grade of such a part from the board.
@@ -1615,3 +1619,35 @@ the spare map of the groups and cells that are left.
 Software that must run on every part reads the ID first. On 2.2, STATUS[7]
 after DONE tells whether the capture behind the results was contiguous. A
 driver that gates the front end's cap_valid without gaps sees it stay 0.
+
+Release 2.3
+===========
+
+Release 2.3 is the 153.6 MHz grade laid out again with clock gates for lower
+power. Its function is 2.2's and only the revision in the ID changes. The die,
+pins, abstract, port budgets, scan chains and timing budgets are 2.0's, so a
+2.3 part drops into a 2.2 part's place with no change to the chip. The spare
+groups of 2.1 are laid again on the 2.3 layout, and its spare map is one of the
+hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - release 2.2
+     - release 2.3
+   * - ID
+     - 0x504913NN
+     - 0x504914NN (revision 4)
+   * - power on the workload, typical corner
+     - 50.4 mW
+     - at most 35.0 mW (release notes of 2.3)
+   * - everything else
+     - 2.1's
+     - 2.2's
+
+Most registers that hold settings, results and candidates now sit behind clock
+gates that open only in the cycles in which they load. Nothing of this shows
+at the ports. In scan shift every gate passes the clock, since its test enable
+is on scan_en, so the chains shift as in 2.2.

@@ -1366,7 +1366,8 @@ ready before the last carry, and a clamped accumulator stores only its top bits
 and a flag for the low 25 bits.
 
 **Capture front.** The capture registers feed only a plain register stage, with
-valid and trigger delayed alike, so that their clock could come late. The
+valid and trigger delayed alike, so that their clock could come late. As built,
+they take the registers' mean clock (Clocking of the grade). The
 squares and the products with the sample are carry-save trees with a stage of
 their own. ``started`` comes one cycle later and every memory write and
 ``done`` three cycles later than in 1.1.
@@ -1871,3 +1872,164 @@ The base layers of 2.2's GDS equal 2.1's, and so do TopVia1 and TopMetal1,
 which hold the supply straps and the abstract's supply pins (make
 metal-check-gds and sign-off's frozen check). The changed masks are listed in
 the release notes of 2.2.
+
+Release 2.3: the low-power respin of the 153.6 MHz grade
+========================================================
+
+Release 2.3 is the 153.6 MHz grade laid out again for power. It keeps 2.2's
+function, with revision 4 in the ID (0x504914NN), 2.0's clocks, port budgets,
+scan, throughput and candidate-file ports, and 1.0's die, pins and SRAM rows.
+Its power on the workload must be at most 35.0 mW at the typical corner, 30%
+below 2.2's 50.4 mW. Every layer is new, so 2.3 is a respin rather than a
+metal change, and 2.1's spare plan is laid again on its routed database so
+that later metal-only changes keep their spare cells.
+
+The sources are 2.2's with two patches of their own in power_23/, applied by
+make to a copy in build/power_23/src: id.patch raises the revision, and
+rtl.patch adds the clock gates with their checks. The bench and four-state
+patches of 2.3 (eco/tb_2_3.patch, eco/four_state_2_3.patch) change only the
+expected revision, so the workload run is the one that 2.2 was measured on.
+
+Where the power goes
+--------------------
+
+A scan flop takes about 4.3 uW at 153.6 MHz whether or not its value changes,
+nearly all of it in the clock pin. In 2.2 most flops sit on ungated branches
+of clk_core and load in well under 1% of the workload's cycles: the candidate
+file's entries, the sources' results, the peak unit's stages, the settings
+copies, the snapshot and answer registers, the feeder's stream entries and the
+SRAM read registers. Their clock pins and the tree that drives them are most of
+2.2's power. Memories and logic leave little to gain, so the lever is the
+clock. The split of 2.2's and 2.3's power by unit and class is recorded in
+runs/power_23.rst.
+
+Clock gates
+-----------
+
+Every bank of eight or more flops that loads in fewer than half of the
+workload's cycles gets a clock gate, the latch-based sg13g2_slgcp_1 of the
+``pimd_clock_gate`` wrapper, with its test enable on scan_en like the four
+gates of 1.0. All gates of 2.3 are instantiated in the RTL. The enable of a
+gate is true in every cycle in which 2.2's bank can take a new value, and a
+synchronous clear or load (START, the core reset's release, RERUN, ABORT, a
+settings copy) is part of it.
+
+The gate sits at the root of its bank's subtree, so the tree below it stops
+with it. The clock therefore reaches the gate 0.6 to 1.0 ns before it reaches
+the bank, and the enable has the period less that latency and the gate's
+setup, about 4.4 ns at the slow corner. An enable is a register output or a
+short decode of registers. Where 2.2's load condition is deeper logic, it is
+computed a cycle early into an enable register that resets closed, as the
+lanes' gates have always been. A pipeline stage that loads every cycle in 2.2
+is opened by the registered enable of the stage that feeds it, so it opens in
+exactly the cycle after its inputs changed.
+
+Three banks follow rules of their own:
+
+* The candidate file's entry gates open on a registered write condition (the
+  search clear, the insert valid qualified by COARSE and the update valid,
+  which are registers in 2.2 already), never on the insert's slot select. The
+  slot select stays in the entries' data path, so 2.0's tightest internal path
+  gains no gate setup.
+* The SRAM read registers are gated by their macro's read enable. The read
+  enable of cycle t, registered once, opens the gate in cycle t+1, so that the
+  register loads at the edge that ends t+1, as in 2.2. Nothing stands between
+  A_DOUT and the register, and the registers keep their late clock branch
+  (Clocking of the grade) below the gate.
+* The capture registers stay on an ungated branch at the registers' mean
+  latency, as 2.0 builds them.
+
+The APB settings registers on pclk are gated by their write decode.
+
+Gated banks
+-----------
+
+The gates written so far are listed below with the workload's enable duty
+(make power-duty). The candidate file, the peak unit, the lane array's chain,
+stream and retire registers and the subtraction unit's control registers are
+still to be gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - bank
+     - flops
+     - enable
+     - workload duty
+   * - eight source slots (power, distance, amplitude, lag, subtracted)
+     - 8 x 101
+     - result write to the slot (decode of registers)
+     - 0.0004% (one write each)
+   * - six SRAM read registers
+     - 5 x 64, 32
+     - read enable of the cycle before, registered, and the reset window
+     - 0.01% (coarse list) to 10.4% (decimated copies)
+   * - feeder basis and stream entries
+     - 12 x 48
+     - the entry's write from the read in flight (decode of registers)
+     - 2.1% to 4.2%
+   * - settings copies and coarse count
+     - 112, 16
+     - settings load (register); COARSE, CAPTURE or RESTORE state
+     - 0.0004%; 22.0%
+   * - request, snapshot, source word, register word, answer, restore
+     - 34, 40, 32, 32, 33, 40
+     - request stage registers; snapshot load; RESTORE or its window
+     - 0 to 2.1%
+   * - APB settings and memory pointer (pclk)
+     - 112, 13
+     - write decode of each register; pointer increment
+     - 0.001%; 6.4% of pclk cycles
+   * - APB request copy and answer (clk_core)
+     - 64, 33
+     - synchronized request in the idle state; core response
+     - 2.1%
+
+Checking the enables
+--------------------
+
+A gated bank cannot change while its gate is closed, so a check on the bank's
+own value proves nothing. Instead the power patch keeps 2.2's next value of
+each gated bank as a named signal, and an RTL assertion fails in any cycle in
+which the gate's enable is low and that next value differs from the bank's
+value. A clear left out of an enable (RERUN's clear of the candidate file, for
+example) fails it in the first run that exercises the clear. The assertions
+are live in every bench and gap run. Each is seen to fail once on an enable
+with one term removed (make power-mutants, one run per row of
+power_23/enable_mutants.tsv).
+
+The 2.3 netlist is also proved equal to 2.2's RTL with the ID patch, with each
+gate taken as its bank's enable, in the functional mode with scan held off
+(make power-equivalence-synth before layout and power-equivalence on the
+routed netlist).
+
+Scan and test enable
+--------------------
+
+In shift every gate must pass the clock, so every gate's test enable is on
+scan_en. The scan swap step of the flow touches only flops, so 2.3's flow adds
+a step after it that finds every clock gate by query and connects its test
+enable to scan_en, and the floorplan and scan check fails on a gate whose test
+enable is on any other net. For the four gates of 1.0 to 2.2 nothing changes.
+The scan shift simulation runs through the four chains of the routed 2.3
+netlist.
+
+What stays
+----------
+
+Setup and hold in both modes at both corners with 5% OCV, the capture, APB and
+irq_done budgets, the candidate file's six ports at 6.510 ns, four scan chains
+within two flops with every flop on a chain, the crossings, the resets, static
+IR drop, the die and the pins are as in 2.0. Gating adds no cycle, so
+coarse_lane_cycles stays 98,366.
+
+Idle power
+----------
+
+Idle power is measured with both clocks running after a measurement and the
+APB quiet. The project's own script (make power-idle) simulates the routed
+netlist through a short measurement, records the activity of a window of idle
+cycles after irq_done, and reads it into the same power engine, corner and
+parasitics as sign-off's workload figure. 2.3's idle power must be at most
+half of 2.2's.

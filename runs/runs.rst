@@ -125,4 +125,11 @@ S16   4258aec,   make signoff-2.2 in a clean checkout,        SIGNOFF PASS, 31 p
       3d0431d    --record                                     signoff_runs.rst
 S17   3d0431d    2.2 sign-off --release on the build and      SIGNOFF PASS, 32 pass, nothing open, 28
                  record of S16                                min; signoff_runs.rst
+S18   a67a563    make signoff in a clean checkout, the five   SIGNOFF PASS for 1.0, 2.2, 2.0, 1.1 and 2.1 (30,
+                 releases 1.0 to 2.2                          31, 31, 31, 31 pass), 250 min; signoff_runs.rst
+W1    (working)  2.2 power split by unit and class, and 2.2   50.395 mW (flops 33.565, tree 13.818, logic 2.549,
+                 idle power, on S18's 2.2 run                 SRAMs 0.448); idle 43.490 mW; runs/power_23.rst
+W2    (working)  2.3 RTL with the gates of the core, feeder,  gap, grade and five bench runs pass at 6.510 ns
+                 SRAM read registers, sequencer and APB       with the assertions live; 18 of 18 mutated
+                                                              enables fire their assertion; runs/power_23.rst
 ===== ========== ============================================ ====================================================

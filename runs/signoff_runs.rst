@@ -745,3 +745,31 @@ S16, in the clone at commit 3d0431d, 28 minutes:
 
 Nothing was open. The release run's DRC leaves out the kit's extra rules, which
 S16 ran on the same GDS and passed.
+
+Run S18: make signoff of the five releases from a clean checkout
+-----------------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=2`` in a fresh clone of commit a67a563, with an
+empty build folder, on a new machine, 250 minutes. It rebuilt the five layouts
+and their views, ran the project's own checks of each release and the sign-off
+command on each configuration, two at a time:
+
+.. code-block:: text
+
+   release 1.0: exit 0
+   SIGNOFF PASS pimd: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   release 2.2: exit 0
+   SIGNOFF PASS pimd_metal: 31 passed; not applicable: lock, rebuilt, levels
+   release 2.0: exit 0
+   SIGNOFF PASS pimd_153: 31 passed; not applicable: lock, rebuilt, levels
+   release 1.1: exit 0
+   SIGNOFF PASS pimd_eco: 31 passed; not applicable: lock, rebuilt, levels
+   release 2.1: exit 0
+   SIGNOFF PASS pimd_spare: 31 passed; not applicable: lock, rebuilt, levels
+
+The clone sat outside the project's usual place, so the lock comparison had
+nothing to compare with and was not applicable; ``signoff lock`` passes in the
+working tree and in CI. Workload power came out as before: 36.343 mW (1.0),
+36.381 mW (1.1), 50.377 mW (2.0), 50.380 mW (2.1) and 50.395 mW (2.2). The 2.2
+run's per-instance power and parasitics are the baseline of release 2.3
+(runs/power_23.rst). The DRC took 60 to 70 minutes of each run.

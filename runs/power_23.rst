@@ -1,0 +1,77 @@
+Release 2.3 power runs
+======================
+
+Release 2.3 cuts the grade's workload power by clock gating the banks that
+load seldom. This record holds the baseline of 2.2, the gates written so far
+and what is still open. Release 2.3 is not laid out or signed off yet.
+
+Baseline: release 2.2 (run W1)
+------------------------------
+
+The split comes from the per-instance power of S18's 2.2 sign-off run (typical
+corner, the workload at 6.510 ns), read by scripts/power_split.py with the
+routed netlist. The instances add up to sign-off's 50.395 mW. Cells that the
+layout added without a unit name take the unit of what they drive.
+
+.. code-block:: text
+
+   unit                            flops  clock tree  clock gates  logic   sram   total
+   u_apb_regs                      0.792       0.000        0.000  0.031  0.000   0.823
+   u_core                          6.569       0.251        0.000  0.069  0.000   6.890
+   u_core.u_candidate_file         4.514       0.000        0.000  0.003  0.000   4.517
+   u_core.u_capture                1.132       0.000        0.002  0.098  0.000   1.233
+   u_core.u_feeder                 5.666       0.000        0.000  0.353  0.000   6.019
+   u_core.u_lane_array             4.147       0.000        0.009  1.834  0.000   5.989
+   u_core.u_peak_unit              6.648       0.000        0.000  0.005  0.000   6.653
+   u_core.u_sequencer              1.033       0.000        0.000  0.001  0.000   1.035
+   u_core.u_subtract               0.909       0.000        0.002  0.091  0.000   1.002
+   six SRAMs with read registers   2.101       0.000        0.000  0.065  0.448   2.614
+   five synchronizers              0.051       0.000        0.000  0.000  0.000   0.051
+   (clock tree)                    0.002      13.567        0.000  0.000  0.000  13.569
+   total                          33.565      13.818        0.013  2.549  0.448  50.395
+
+Flops and the clock tree take 94% of the power. The largest banks that load
+seldom (share of cycles in which their flops change, from sign-off's activity)
+are the candidate file's entries (640 flops, 4.165 mW, no change seen), the
+sources' power, distance, amplitude and lag (800 flops, 5.1 mW, none seen),
+the feeder's basis and stream entries (576 flops, 3.35 mW, 1.1 to 2.4%) and
+the SRAM read registers (352 flops, 2.1 mW, 0.1 to 5.7%).
+
+Idle power of 2.2, with both clocks running for 4,096 clk_core cycles after a
+measurement and the APB quiet, is 43.490 mW by scripts/idle_power.sh (same
+corner, parasitics and power engine): flops 30.432 mW and clock tree
+13.040 mW. Every pin of the netlist had activity in the window.
+
+Gates written so far (run W2)
+-----------------------------
+
+The power patch gates 2,305 flops behind 45 gates in the core (the eight source
+slots, the request, snapshot, word and answer registers, the restore
+registers), the six SRAM read registers, the sequencer's settings copies and
+coarse count, the feeder's basis and stream entries, and the APB block's
+settings, memory pointer, request copy and answer registers. Each gate's
+enable is a register or a short decode of registers, and each bank keeps 2.2's
+next value with an assertion. Workload duties run from 0 (settings, sources,
+restore) to 10.4% (the decimated SRAMs' read registers) and 22.0% (the coarse
+count). On 2.2's RTL with the ID and power patches, the gap runs and the
+grade's runs at 6.510 ns and the workload, registers, rerun, abort and core
+reset runs pass with every assertion live.
+
+Open
+----
+
+* The candidate file, the peak unit's stages and tracker, the lane array's
+  chain, stream and retire registers, and the subtraction unit's control
+  registers are not gated yet. Together they take about 17 mW in 2.2 (the
+  candidate file 4.5, the peak unit 6.6 and most of the lane array's 4.1 mW of
+  flops), and 2.3 needs them: the gates written so far are estimated to remove
+  about 10 mW of flop power and 3 mW of tree, which leaves about 38 mW, over
+  the 35.0 mW goal.
+* Synthesis, layout, the equivalence proof against 2.2's RTL, the scan and
+  idle checks of 2.3 and its sign-off have not run on the gated RTL.
+* The enable mutants cover the gates written so far: make power-mutants ran
+  the 18 rows of power_23/enable_mutants.tsv, each with one term of a gate's
+  enable removed (or the enable cleared, where it is a single product), and
+  every run failed on its own assertion (``enable mutants: 18 passed, 0
+  failed``). Two rows of the feeder share the label entry_gate_covers, so
+  those rows would also pass on the other's assertion.
