@@ -3,7 +3,6 @@
 # Synthesis of the 2.3 RTL at the grade's clk_core period
 POWER_NETLIST := $(POWER_BUILD)/synth/pimd.v
 POWER_GATES := $(POWER_BUILD)/synth/clock_gates.txt
-YOSYS ?= yosys
 
 .PHONY: power-synth
 power-synth: $(POWER_NETLIST) $(POWER_GATES)
@@ -156,11 +155,12 @@ power-report-place: $(POWER_RESULTS)/3_place.odb
 	PIMD_CORE_PERIOD=6.510 PIMD_MODE=func PLACED_SLACK_FLOOR=-0.326 STAGE_DB=$< \
 	    REPORT_DIR=$(POWER_REPORTS) $(LAYOUT) flow/report_place.tcl
 
-# The first 2.3 run with the clock gates placed its netlist at XX% of 1.0's core
-# before repair and XX% with it, so the window is a point either side of the
-# first and 60% for the second, as for the grade.
+# The first 2.3 placement with its 49 clock gates filled 56.94% of 1.0's core
+# before repair and 58.28% with it (the grade: 56.79% and 58.21%). The window is
+# a point either side of the first, 55.9% to 57.9%, and the grade's 60% for the
+# second, which leaves the tree and repair about 1.7 points.
 power-check-floorplan: $(POWER_RESULTS)/3_place.def
-	UTILIZATION_WINDOW="55.8 57.8 60.0" PLACED_DEF=$< LEF_FILES="$(LEFS)" \
+	UTILIZATION_WINDOW="55.9 57.9 60.0" PLACED_DEF=$< LEF_FILES="$(LEFS)" \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # CI: synthesis through placement, its placed timing and the floorplan and scan check
