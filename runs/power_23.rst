@@ -2,8 +2,8 @@ Release 2.3 power runs
 ======================
 
 Release 2.3 cuts the grade's workload power by clock gating the banks that
-load seldom. This record holds the baseline of 2.2, the gates written so far
-and what is still open. Release 2.3 is not laid out or signed off yet.
+load seldom. This record holds the baseline of 2.2, the gates written so far,
+the first layout and what is still open. Release 2.3 is not signed off.
 
 Baseline: release 2.2 (run W1)
 ------------------------------
@@ -57,6 +57,36 @@ count). On 2.2's RTL with the ID and power patches, the gap runs and the
 grade's runs at 6.510 ns and the workload, registers, rerun, abort and core
 reset runs pass with every assertion live.
 
+First layout of the gated RTL (run L1)
+--------------------------------------
+
+The grade's flow and closure stage ran on the 2.3 RTL with the first half of
+the power patch (49 gates, the four of 2.2 included), 4 threads. Synthesis
+gave 44,616 cells and 7,678 registers with every gate kept under its own name;
+placement 51,647 cells at 56.94% of 1.0's core before repair and 58.28% with
+it, and the closed layout 53,193 cells. The floorplan and scan check passes:
+chains of 1,920, 1,919, 1,920 and 1,919 flops, and all 49 gates with their
+test enable on scan_en.
+
+.. code-block:: text
+
+   stage                          func setup  func hold  shift setup  shift hold
+   placed (no SRAM reads)           +0.093
+   clock tree (placement RC)        +0.129     +0.053     +1.759       +0.053
+   global route                     +0.093     +0.071     +1.390       +0.071
+   routed (corner extraction)       -0.045     +0.059     +1.508       +0.059
+   after closure                    +0.142     +0.025     +1.508       +0.025
+
+The routed miss was one capture input (cap_valid), which the closure stage
+repaired. Every gate got a tree of its own, with 0.35 to 1.02 ns from gate to
+bank, clock-pin slew at most 0.150 ns and fanout at most 8; the gates' enables
+have at least 1.74 ns of setup slack. The SRAM read registers behind their
+gates still reach their late clock (+0.368 ns past the mean against 0.4 ns).
+Global route left 12 tracks over the derated capacity on 10 edges, none over
+the physical capacity, and detailed routing ended with no violation, but the
+routing was started without a stop to judge that overflow. Sign-off has not
+run on this layout, and the figures above are the project's own.
+
 Open
 ----
 
@@ -67,8 +97,8 @@ Open
   flops), and 2.3 needs them: the gates written so far are estimated to remove
   about 10 mW of flop power and 3 mW of tree, which leaves about 38 mW, over
   the 35.0 mW goal.
-* Synthesis, layout, the equivalence proof against 2.2's RTL, the scan and
-  idle checks of 2.3 and its sign-off have not run on the gated RTL.
+* The spare stage, the equivalence proof against 2.2's RTL, the scan shift
+  and idle checks of 2.3 and its sign-off have not run on the gated RTL.
 * The enable mutants cover the gates written so far: make power-mutants ran
   the 18 rows of power_23/enable_mutants.tsv, each with one term of a gate's
   enable removed (or the enable cleared, where it is a single product), and

@@ -132,4 +132,6 @@ W1    (working)  2.2 power split by unit and class, and 2.2   50.395 mW (flops 3
 W2    (working)  2.3 RTL with the gates of the core, feeder,  gap, grade and five bench runs pass at 6.510 ns
                  SRAM read registers, sequencer and APB       with the assertions live; 18 of 18 mutated
                                                               enables fire their assertion; runs/power_23.rst
+L1    (working)  2.3 flow and closure on the first half of    53,193 cells; closed +0.142 / +0.025 ns func,
+                 the power patch (49 gates)                   +1.508 / +0.025 ns shift; runs/power_23.rst
 ===== ========== ============================================ ====================================================

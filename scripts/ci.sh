@@ -39,6 +39,7 @@ step grade-early    make grade-early
 step metal-bench    make metal-bench-signoff
 step metal-tests    make metal-test METAL_TEST_PERIODS=6.510
 step power-tests    make power-test POWER_TEST_PERIODS=6.510
+step power-flow     make power-flow-ci
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
