@@ -158,9 +158,10 @@ power-spare-check-except: $(POWER_SPARE_RESULTS)/6_final.odb $(POWER_SPARE_STAGE
 	@echo "the spared layout adds only the record's groups"
 
 # Groups against the plan: the mix, the reach from every standard cell, the
-# capture strip, the ties and the open outputs. 2.3's count is its own, from
-# the stage on the closed 2.3 layout (run record of 2.3).
-POWER_SPARE_GROUPS ?= 63
+# capture strip, the ties and the open outputs. The count is 2.3's own: on
+# its closed layout the plan gives 10 dense tiles, 49 tiles with a group and
+# one group for the rest, 60 groups and 1,140 cells.
+POWER_SPARE_GROUPS ?= 60
 POWER_SPARE_CHECK_DEF ?= $(POWER_SPARE_RESULTS)/6_final.def
 
 power-spare-check: $(POWER_SPARE_RESULTS)/6_final.odb scripts/check_spares.tcl
@@ -170,9 +171,10 @@ power-spare-check: $(POWER_SPARE_RESULTS)/6_final.odb scripts/check_spares.tcl
 	    $(OPENROAD) -exit -no_splash scripts/check_spares.tcl
 
 # Floorplan and scan on the spared layout, from its DEF without signal wires
-# and fill. The window is the closed layout's, with the groups' 0.6 points.
+# and fill. The window is power-check-floorplan's, which holds with the
+# groups' 0.6 points of utilization.
 power-spare-check-floorplan: $(POWER_SPARE_RESULTS)/6_placed.def
-	UTILIZATION_WINDOW="$(POWER_UTILIZATION_WINDOW)" PLACED_DEF=$< LEF_FILES="$(LEFS)" \
+	UTILIZATION_WINDOW="55.9 57.9 60.0" PLACED_DEF=$< LEF_FILES="$(LEFS)" \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 $(POWER_SPARE_RESULTS)/6_placed.def: $(POWER_SPARE_RESULTS)/6_final.odb eco/write_placed_def.tcl
