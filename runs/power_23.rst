@@ -87,6 +87,30 @@ the physical capacity, and detailed routing ended with no violation, but the
 routing was started without a stop to judge that overflow. Sign-off has not
 run on this layout, and the figures above are the project's own.
 
+Spare stage, views and checks on L1 (run L2)
+--------------------------------------------
+
+2.1's spare stage on the closed L1 layout placed 60 groups (1,140 cells, 300
+tie nets) in 9.4 minutes. The spare check, the exception check (every closed
+cell unchanged, only the record's groups added), the net check, the floorplan
+and scan check (57.58%, 120 spare flops off the chains, 49 gates on scan_en),
+the views and their read-back, the abstract against 1.0's (164 pins), the scan
+shift through the four chains, the four-state checks and the candidate file's
+ports (worst +1.230 ns) pass. The slack table fails: the worst endpoint,
+u_subtract.tree_carry_q[0][39], lost 13.8 ps of setup at the slow corner
+against the 10 ps bound (it keeps +1.39 ns), because the second round placed
+groups beside nets that the first round's keep-apart list did not name. On
+2.0's closed layout the same stage reproduces 2.1 exactly.
+
+The equivalence of 2.3 with 2.2's RTL, gates taken as enables, is
+inconclusive on both the synthesized netlist (134 s) and the routed one
+(173 s): 1,749 registers find no partner, since a gated bank can power up with
+a value that 2.2's registers never hold from the same inputs. A job that names
+both resets ran out of its 1,500 s budget, still inconclusive. The routed job
+does fail as it should on a layout with the capture gate's enable tied low
+(not equivalent, 111 s). signoff/pimd_power.toml is drafted and validates, and
+sign-off's lock and design checks pass on it; no other sign-off check has run.
+
 Open
 ----
 
@@ -97,8 +121,9 @@ Open
   flops), and 2.3 needs them: the gates written so far are estimated to remove
   about 10 mW of flop power and 3 mW of tree, which leaves about 38 mW, over
   the 35.0 mW goal.
-* The spare stage, the equivalence proof against 2.2's RTL, the scan shift
-  and idle checks of 2.3 and its sign-off have not run on the gated RTL.
+* The equivalence proof against 2.2's RTL is not decided, the spare stage
+  misses the slack bound by 3.8 ps, and the idle check and sign-off of 2.3
+  have not run.
 * The enable mutants cover the gates written so far: make power-mutants ran
   the 18 rows of power_23/enable_mutants.tsv, each with one term of a gate's
   enable removed (or the enable cleared, where it is a single product), and

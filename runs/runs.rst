@@ -134,4 +134,6 @@ W2    (working)  2.3 RTL with the gates of the core, feeder,  gap, grade and fiv
                                                               enables fire their assertion; runs/power_23.rst
 L1    (working)  2.3 flow and closure on the first half of    53,193 cells; closed +0.142 / +0.025 ns func,
                  the power patch (49 gates)                   +1.508 / +0.025 ns shift; runs/power_23.rst
+L2    (working)  2.3 spare stage, views, own checks and       60 groups; checks pass but the slack table (-13.8
+                 equivalence with 2.2's RTL on L1             ps, bound 10); equivalence inconclusive
 ===== ========== ============================================ ====================================================
