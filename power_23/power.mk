@@ -2,7 +2,8 @@
 
 POWER_BUILD := build/power_23
 POWER_SRC := $(POWER_BUILD)/src
-POWER_RTL_PATCHES := power_23/id.patch power_23/rtl.patch
+POWER_RTL_PATCHES := power_23/id.patch power_23/rtl.patch power_23/gates_candidate.patch power_23/gates_peak.patch \
+                     power_23/gates_lanes.patch power_23/gates_subtract.patch
 POWER_PATCHES := $(METAL_PATCHES) $(wildcard $(POWER_RTL_PATCHES) eco/tb_2_3.patch eco/four_state_2_3.patch)
 POWER_RTL := $(addprefix $(POWER_SRC)/,$(RTL))
 
