@@ -12,6 +12,8 @@ equivalence_tool=${EQUIVALENCE_TOOL:-eqcheck}
 threads=${EQUIVALENCE_THREADS:-4}
 budget=${EQUIVALENCE_BUDGET_S:-1800}
 clock_gates=${EQUIVALENCE_CLOCK_GATES:-}
+reset=${EQUIVALENCE_RESET:-}
+reset_cycles=${EQUIVALENCE_RESET_CYCLES:-4}
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath "$2")
@@ -88,6 +90,21 @@ case $clock_gates in
     as_enables) gate_line="clock_gates: as_enables" ;;
     *) echo "EQUIVALENCE FAIL: EQUIVALENCE_CLOCK_GATES=$clock_gates is not as_enables" >&2; exit 1 ;;
 esac
+# EQUIVALENCE_RESET="NAME=VALUE ..." starts both designs from that reset, held
+# for EQUIVALENCE_RESET_CYCLES clock ticks.
+reset_lines=
+if [[ -n $reset ]]; then
+    entries=
+    for pair in $reset; do
+        [[ $pair =~ ^([A-Za-z_][A-Za-z0-9_]*)=([01])$ ]] \
+            || { echo "EQUIVALENCE FAIL: EQUIVALENCE_RESET entry $pair is not NAME=0 or NAME=1" >&2; exit 1; }
+        entries+="${BASH_REMATCH[1]}: ${BASH_REMATCH[2]}, "
+    done
+    [[ $reset_cycles =~ ^[1-9][0-9]*$ ]] \
+        || { echo "EQUIVALENCE FAIL: EQUIVALENCE_RESET_CYCLES=$reset_cycles is not a count" >&2; exit 1; }
+    reset_lines="reset: {${entries%, }}
+reset_cycles: $reset_cycles"
+fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['reference/pimd.v', 'reference/pimd.v.boxes']
@@ -106,6 +123,7 @@ threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 ${gate_line}
+${reset_lines}
 EOF
 
 # Proof
