@@ -206,16 +206,17 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 # Releases 1.0, 1.1 (the ECO on 1.0), 2.0 (the 153.6 MHz grade), 2.1 (2.0
-# with spare cells) and 2.2 (the metal-only change on 2.1): for each, the
-# project's own checks run on the routed layout first, then the sign-off
-# command on every check; all must pass. signoff-1.0 to signoff-2.2 sign off
-# one release each. make signoff builds the five layouts and 1.0's views,
+# with spare cells), 2.2 (the metal-only change on 2.1) and 2.3 (the grade
+# with clock gates): for each, the project's own checks run on the routed
+# layout first, then the sign-off command on every check; all must pass.
+# signoff-1.0 to signoff-2.3 sign off one release each. make signoff builds
+# the six layouts and 1.0's views,
 # which the others compare with, and then runs the releases two at a time
 # (SIGNOFF_JOBS), each with its log in build/signoff: one sign-off run takes
 # up to about 15 GB during DRC and LVS.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-layouts
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-layouts
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command, and
-# SIGNOFF_FLAGS_1_0 to _2_2 to one release's. Runs side by side must not
+# SIGNOFF_FLAGS_1_0 to _2_3 to one release's. Runs side by side must not
 # record at once, since each rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
@@ -223,11 +224,12 @@ SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2_1 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_2_2 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_2_3 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUTS ?= signoff-layouts
 signoff: signoff-layouts
 	mkdir -p build/signoff
-	printf '%s\n' 2.2 1.0 2.0 1.1 2.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
+	printf '%s\n' 2.3 2.2 1.0 2.0 1.1 2.1 | xargs -P $(SIGNOFF_JOBS) -I RELEASE sh -c \
 	    '$(MAKE) --no-print-directory signoff-RELEASE SIGNOFF_LAYOUTS= \
 	    > build/signoff/signoff-RELEASE.log 2>&1; status=$$?; echo "release RELEASE: exit $$status"; \
 	    grep -h "^SIGNOFF " build/signoff/signoff-RELEASE.log; exit $$status'
@@ -236,6 +238,7 @@ signoff-layouts: layout
 	$(MAKE) --no-print-directory eco-layout grade-layout
 	$(MAKE) --no-print-directory spare-layout
 	$(MAKE) --no-print-directory metal-layout
+	$(MAKE) --no-print-directory power-spare-layout
 	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1 SPARE_VIEWS_ONLY=1 METAL_VIEWS_ONLY=1
 
 signoff-1.0: $(SIGNOFF_LAYOUTS)
@@ -271,3 +274,12 @@ signoff-2.2: $(SIGNOFF_LAYOUTS)
 	    metal-checks metal-check-views metal-check-abstract metal-test
 	signoff run signoff/pimd_metal.toml $(SIGNOFF_FLAGS_2_2) --out build/signoff/pimd_metal
 	$(MAKE) metal-report-paths SIGNOFF_OUT=build/signoff/pimd_metal
+
+# The idle comparison measures 2.2 and 2.3 with the same script on the
+# parasitics and per-instance power of a power run of each.
+signoff-2.3: $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory power-views
+	$(MAKE) power-spare-slack power-spare-check-nets power-spare-check-except power-spare-check power-checks \
+	    power-check-views power-check-abstract power-test power-four-state power-mutants
+	signoff run signoff/pimd_power.toml $(SIGNOFF_FLAGS_2_3) --out build/signoff/pimd_power
+	$(MAKE) power-idle-signoff

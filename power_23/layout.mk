@@ -57,7 +57,8 @@ $(POWER_RESULTS)/2_floorplan.odb: $(POWER_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIP
 # The pins come from 1.0's placement.
 power-place: $(POWER_RESULTS)/2_floorplan.def $(POWER_RESULTS)/3_place.def
 
-$(POWER_RESULTS)/3_place.odb: $(POWER_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) grade_153/pins.tcl $(GRADE_PINS)
+$(POWER_RESULTS)/3_place.odb: $(POWER_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) grade_153/pins.tcl $(GRADE_PINS) \
+        power_23/capture_registers.tcl
 	$(POWER_ORFS) do-place
 
 power-cts: power-place $(POWER_RESULTS)/4_cts.def

@@ -22,8 +22,8 @@ $(POWER_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv tb/pimd_grade_tb.sv) tes
 	touch $@
 
 include power_23/tests.mk
-include power_23/power_report.mk
 include power_23/layout.mk
 include power_23/spare.mk
 include power_23/checks.mk
 include power_23/views.mk
+include power_23/power_report.mk

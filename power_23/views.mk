@@ -33,7 +33,7 @@ power-check-abstract:
 $(POWER_VIEWS)/spare_map/%.tsv: $(VIEWS_DB) $(POWER_VIEWS)/pimd_%.spef spare/spare_map.tcl scripts/units.tcl $(SDC)
 	mkdir -p $(@D) $(POWER_VIEWS)/logs
 	PIMD_MODE=func PIMD_CORE_PERIOD=6.510 PIMD_SDC=$(SDC) SPARE_MAP_CORNER=$* SPARE_MAP_DB=$(VIEWS_DB) \
-	    SPARE_MAP_SPEF=$(POWER_VIEWS)/pimd_$*.spef SPARE_MAP_TABLE=$@ \
+	    SPARE_MAP_SPEF=$(POWER_VIEWS)/pimd_$*.spef SPARE_MAP_TABLE=$@ SPARE_MAP_INVERTER_PAIRS=1 \
 	    $(LAYOUT) spare/spare_map.tcl > $(POWER_VIEWS)/logs/spare_map_$*.log 2>&1 \
 	    || { tail -n 20 $(POWER_VIEWS)/logs/spare_map_$*.log; exit 1; }
 	grep '^SPARE MAP:' $(POWER_VIEWS)/logs/spare_map_$*.log

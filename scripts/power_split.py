@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 CLASSES = ["flops", "clock_tree", "clock_gates", "logic", "sram", "other"]
+STRAY_LIMIT_W = 1e-9
 TOLERANCE = 0.005
 
 
@@ -355,9 +356,18 @@ def main():
     unknown = sorted({cell for cell, _ in instances.values()} - set(liberty))
     if unknown:
         fail(f"no Liberty for {', '.join(unknown[:5])}")
-    physical = sorted(name for name in rows if name not in instances and rows[name][1] != 0.0)
+    # Antenna diodes have no logic view, so the netlist leaves them out. Their power is a few pW,
+    # and they are dropped with a note; anything larger outside the netlist stops the split.
+    outside = sorted(name for name in rows if name not in instances)
+    physical = [name for name in outside if abs(rows[name][1]) > STRAY_LIMIT_W]
     if physical:
         fail(f"{len(physical)} instances outside the netlist draw power, for example {physical[0]}")
+    if outside:
+        stray = sum(rows[name][1] for name in outside)
+        print(f"power split: {len(outside)} instances outside the netlist ({rows[outside[0]][0]} and others), "
+              f"{stray * 1e12:.1f} pW in all, left out")
+        for name in outside:
+            del rows[name]
 
     target = reported_total(args.report) if args.report else args.total_mw
     summed = sum(watts for _, watts in rows.values()) * 1e3

@@ -517,6 +517,42 @@ foreach coarse [lsort -dictionary [array names coarse_area]] {
     }
 }
 
+# Targets in the strip
+# With SPARE_COVER_OUTSIDE_STRIP=1 the grid's targets leave the strip before
+# the cover step, and a cover group that falls in the strip goes to its
+# nearest edge, south, north or east, so that the cover step counts the reach
+# from where the groups will stand. Unset, every target moves east afterwards.
+set strip_margin [expr {10 * $dbu}]
+set cover_outside_strip [expr {[info exists ::env(SPARE_COVER_OUTSIDE_STRIP)] && $::env(SPARE_COVER_OUTSIDE_STRIP) eq "1"}]
+
+proc in_strip {x y} {
+    global strip_x1 strip_y0 strip_y1 strip_margin
+    return [expr {$x < $strip_x1 + $strip_margin && $y >= $strip_y0 && $y <= $strip_y1}]
+}
+
+proc strip_nearest_edge {x y} {
+    global strip_x1 strip_y0 strip_y1 strip_margin core_y0 core_y1
+    set best [list [expr {$strip_x1 + $strip_margin}] $y]
+    set best_shift [expr {$strip_x1 + $strip_margin - $x}]
+    foreach edge_y [list [expr {$strip_y0 - $strip_margin}] [expr {$strip_y1 + $strip_margin}]] {
+        if {$edge_y > $core_y0 && $edge_y < $core_y1 && abs($edge_y - $y) < $best_shift} {
+            set best [list $x $edge_y]
+            set best_shift [expr {abs($edge_y - $y)}]
+        }
+    }
+    return $best
+}
+
+if {$cover_outside_strip} {
+    set targets [lmap target $targets {
+        lassign $target kind x y
+        if {[in_strip $x $y]} {
+            set x [expr {$strip_x1 + $strip_margin}]
+        }
+        list $kind $x $y
+    }]
+}
+
 # Cover the rest
 # Every standard cell must lie within SPARE_DISTANCE_UM of a group, and those
 # in the dense tiles within SPARE_DENSE_DISTANCE_UM. Cells that the grid
@@ -563,15 +599,22 @@ while {[llength $uncovered] > 0} {
     }
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
+    if {$cover_outside_strip && [in_strip $x $y]} {
+        lassign [strip_nearest_edge $x $y] x y
+    }
     lappend targets [list cover $x $y]
+    set left [llength $uncovered]
     set uncovered [lmap cell $uncovered {
         if {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y) <= [lindex $cell 2]} continue
         set cell
     }]
+    if {[llength $uncovered] == $left} {
+        note [format "cell at %.2f, %.2f um is out of reach from outside the capture strip" [um $seed_x] [um $seed_y]]
+        set uncovered [lrange $uncovered 1 end]
+    }
 }
 
 # Targets in the strip move to its east edge.
-set strip_margin [expr {10 * $dbu}]
 set moved_targets {}
 foreach target $targets {
     lassign $target kind x y

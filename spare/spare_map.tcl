@@ -354,7 +354,34 @@ set bterm [$block findBTerm scan_en]
 if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "no scan_en port"
 }
-foreach net [tree_nets [$bterm getNet]] {
+# Repair may start the tree with inverters. With SPARE_MAP_INVERTER_PAIRS=1 the
+# tree is followed through buffers and inverters, and only nets behind an
+# even number of inverters carry scan_en itself.
+if {[info exists ::env(SPARE_MAP_INVERTER_PAIRS)] && $::env(SPARE_MAP_INVERTER_PAIRS) eq "1"} {
+    set scan_enable_nets {}
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inverted
+        set pending [lrange $pending 1 end]
+        if {!$inverted} {
+            lappend scan_enable_nets $net
+        }
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+                continue
+            }
+            set out [$inst findITerm [expr {[string match sg13g2_inv_* $master_name] ? "Y" : "X"}]]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend pending [list [$out getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master_name]}]]
+            }
+        }
+    }
+} else {
+    set scan_enable_nets [tree_nets [$bterm getNet]]
+}
+foreach net $scan_enable_nets {
     if {[llength [$net getBTerms]] == 0 && [llength [loads $net]] < $max_fanout} {
         lappend scan_enable_candidates $net
     }
