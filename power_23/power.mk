@@ -27,3 +27,4 @@ include power_23/spare.mk
 include power_23/checks.mk
 include power_23/views.mk
 include power_23/power_report.mk
+include power_23/image.mk
