@@ -276,10 +276,12 @@ signoff-2.2: $(SIGNOFF_LAYOUTS)
 	$(MAKE) metal-report-paths SIGNOFF_OUT=build/signoff/pimd_metal
 
 # The idle comparison measures 2.2 and 2.3 with the same script on the
-# parasitics and per-instance power of a power run of each.
+# parasitics and per-instance power of a power run of each. The proof against
+# 2.2's RTL runs last, since it is still open (signoff/pending) and fails.
 signoff-2.3: $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory power-views
 	$(MAKE) power-spare-slack power-spare-check-nets power-spare-check-except power-spare-check power-checks \
 	    power-check-views power-check-abstract power-test power-four-state power-mutants
 	signoff run signoff/pimd_power.toml $(SIGNOFF_FLAGS_2_3) --out build/signoff/pimd_power
 	$(MAKE) power-idle-signoff
+	$(MAKE) power-equivalence

@@ -24,7 +24,8 @@ $(POWER_REFERENCE)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv tb/pimd_grade_tb.s
 # Equivalence with 2.2's function
 # Each library clock gate of the netlist is taken as its bank's enable, in
 # the functional mode with scan held off.
-POWER_EQUIVALENCE_SETTINGS = DESIGN_JSON=power_23/reference.json EQUIVALENCE_CLOCK_GATES=as_enables
+POWER_EQUIVALENCE_SETTINGS = DESIGN_JSON=power_23/reference.json EQUIVALENCE_CLOCK_GATES=as_enables \
+                             EQUIVALENCE_RESET="presetn=0 rst_core_n=0" EQUIVALENCE_RESET_CYCLES=8
 
 power-equivalence-synth: $(POWER_NETLIST) $(POWER_REFERENCE)/.patched
 	$(MAKE) --no-print-directory check-equivalence EQUIVALENCE_NETLIST=$(POWER_NETLIST) \
@@ -63,4 +64,3 @@ power-checks: $(POWER_CHECK_STAGE).odb $(POWER_STITCH) $(POWER_SRC)/.patched
 	PIMD_CORE_PERIOD=6.510 $(MAKE) --no-print-directory check-four-state-synth check-four-state-placed \
 	    check-scan-shift check-candidate-ports $(POWER_CHECK_SETTINGS)
 	$(MAKE) --no-print-directory power-spare-check-floorplan
-	$(MAKE) --no-print-directory power-equivalence

@@ -63,6 +63,22 @@ pimd_metal,setup_slack_ns,0.051023
 pimd_metal,synth_cells,44627
 pimd_metal,timed_endpoints,36844
 pimd_metal,wire_length_um,2.97829e+06
+pimd_power,bench_coarse_cycles,49183
+pimd_power,bench_lanes,2
+pimd_power,cell_area_um2,945250
+pimd_power,coarse_lane_cycles,98366
+pimd_power,core_area_um2,2.8934e+06
+pimd_power,die_area_um2,3.04598e+06
+pimd_power,excepted_endpoints,6002
+pimd_power,exceptions,10
+pimd_power,hold_slack_ns,0.039322
+pimd_power,max_delays_ns,6.51
+pimd_power,period_ns,6.51
+pimd_power,power_mw,16.8721
+pimd_power,setup_slack_ns,0.056571
+pimd_power,synth_cells,44970
+pimd_power,timed_endpoints,37144
+pimd_power,wire_length_um,3.08915e+06
 pimd_spare,bench_coarse_cycles,49183
 pimd_spare,bench_lanes,2
 pimd_spare,cell_area_um2,933115

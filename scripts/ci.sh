@@ -38,8 +38,8 @@ step grade-flow     make grade-flow-ci
 step grade-early    make grade-early
 step metal-bench    make metal-bench-signoff
 step metal-tests    make metal-test METAL_TEST_PERIODS=6.510
-step power-tests    make power-test POWER_TEST_PERIODS=6.510
-step power-flow     make power-flow-ci
+step power-tests    make power-test power-bench-signoff POWER_TEST_PERIODS=6.510
+step power-flow     make power-flow-ci power-early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

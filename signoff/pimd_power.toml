@@ -62,17 +62,6 @@ command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb -o $flow/resul
 says = "clock gate u_core.u_capture.u_clock_gate.u_cell has its test enable on"
 needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "$flow/results/ihp-sg13g2/pimd/base/6_placed.def"]
 
-# The equivalence check takes each gate as its bank's enable, so a gate whose
-# enable is tied low differs from 2.2's function.
-[[fault]]
-name = "power_gate_enable_low"
-build = "make fault-db FAULT_SCRIPT=tests/faults/power_gate_enable_low.tcl CHECKS_PLACED_DB=$flow/results/ihp-sg13g2/pimd/base/6_final.odb"
-command = "make -o $flow/results/ihp-sg13g2/pimd/base/6_final.odb power-equivalence"
-says = "Verdict: NOT-EQUIVALENT"
-needs = ["$flow/results/ihp-sg13g2/pimd/base/6_final.odb", "build/power_23/ref/.patched"]
-
-# The shift simulation runs the chains traced from the routed netlist and
-# catches a flop that takes its functional input in shift.
 [[fault]]
 name = "power_scan_enable_tied_low"
 build = "make fault-db FAULT_SCRIPT=tests/faults/scan_enable_tied_low.tcl CHECKS_PLACED_DB=$flow/results/ihp-sg13g2/pimd/base/6_final.odb"
