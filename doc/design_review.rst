@@ -520,10 +520,12 @@ with the fix and what covers it. No requirement was eased.
      - the 2.3 bench and gap runs with the assertions live; make
        power-mutants (one run per row of power_23/enable_mutants.tsv); the
        equivalence proof against 2.2's RTL
-     - open: the gates of the core, feeder, SRAM read registers, sequencer
-       and APB block have their assertions and pass the runs (runs/power_23.rst,
-       W2); the candidate file's and peak unit's gates are not written, and the
-       proof has not run
+     - assertions and mutants done: all 87 new gates have their assertions,
+       the 2.3 gap, grade and bench runs pass with them live, and the 47 rows
+       of make power-mutants each fail on their own assertion (runs W3 and L4
+       in the Release 2.3 power runs); the proof against 2.2's RTL stays open,
+       inconclusive after three attempts (EQ1 to EQ3), and is listed in
+       signoff/pending
    * - P-2
      - Gates that synthesis infers come out with their test enable on a tie-low
        cell, and the scan swap touches only flops, so in shift such a gate
@@ -538,8 +540,10 @@ with the fix and what covers it. No requirement was eased.
      - the floorplan and scan check, seen to fail on 1.0's placed design with
        the capture gate's test enable moved to a tie-low net; the scan shift
        simulation of the routed 2.3 netlist
-     - open: the check holds 1.0 to 2.2 (four gates each) and fails on the
-       fault; 2.3 is not laid out yet
+     - done: the check holds 1.0 to 2.2 (four gates each) and the routed 2.3
+       layout (91 gates, all on scan_en), and fails on the fault; the scan
+       shift simulation passes through the four chains of the routed 2.3
+       netlist (run L4)
    * - P-3
      - The plan kept the capture registers on a late clock, but 2.0 as built
        clocks them at the registers' mean (capture clock offset 0), because
@@ -550,7 +554,8 @@ with the fix and what covers it. No requirement was eased.
        latency, and the specification's 2.0 text now says so.
      - sign-off timing of pimd_power (capture inputs, setup slow and hold
        fast)
-     - open: the text is corrected; 2.3 is not signed off
+     - done: the text is corrected, and sign-off timing of pimd_power meets
+       the capture budgets (run S19)
    * - P-4
      - A read enable "delayed to the data's cycle" reads as cycle t+2, which
        opens the read register's gate a cycle late, so the feeder, which takes
@@ -561,5 +566,6 @@ with the fix and what covers it. No requirement was eased.
      - the 2.3 bench (the feeder's and subtraction unit's reads); the
        read_gate_covers assertions of the six SRAM read registers; the proof
        against 2.2's RTL
-     - open: the bench runs pass with the assertions live and both mutated
-       read enables fire them (W2); the proof has not run
+     - runs done: the bench runs pass with the assertions live and both
+       mutated read enables fire them (W2, W3); the proof against 2.2's RTL
+       is inconclusive (EQ1 to EQ3) and stays open

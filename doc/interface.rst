@@ -1642,7 +1642,7 @@ hand-off views.
      - 0x504914NN (revision 4)
    * - power on the workload, typical corner
      - 50.4 mW
-     - at most 35.0 mW (release notes of 2.3)
+     - 16.9 mW (goal: at most 35.0 mW; run S19)
    * - everything else
      - 2.1's
      - 2.2's

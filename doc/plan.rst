@@ -1939,15 +1939,28 @@ Three banks follow rules of their own:
 * The capture registers stay on an ungated branch at the registers' mean
   latency, as 2.0 builds them.
 
-The APB settings registers on pclk are gated by their write decode.
+The APB settings registers on pclk are gated by their write decode. That
+decode comes straight from the APB inputs, which have 8 ns of input delay at
+20 ns, so it is a short path rather than a register.
+
+ENERGY_FLOOR and the sequencer's copy of it reset to one, where every other
+gated bank resets to zero. Their gates also open while their reset is
+asserted, so that the reset value is taken at a clock edge as well, as in
+2.2. Without that term the bench's simulator, which starts in reset and sees
+no falling edge of the reset, left bit 0 of ENERGY_FLOOR at zero.
+
+The feeder's basis and stream entries each sit in their own generate block
+(``g_basis_entry[k].entry_q``), not in one register array, because an array
+written from 16 gated clocks reads as a memory with 16 write clocks to the
+RTL check of sign-off.
 
 Gated banks
 -----------
 
-The gates written so far are listed below with the workload's enable duty
-(make power-duty). The candidate file, the peak unit, the lane array's chain,
-stream and retire registers and the subtraction unit's control registers are
-still to be gated.
+Every gated bank is listed below with the workload's enable duty (make
+power-duty, 247,074 clk_core cycles at 6.510 ns). There are 91 gates in all:
+the four of 1.0 (capture, lanes, subtraction datapath) and 87 new ones on
+4,257 flops.
 
 .. list-table::
    :header-rows: 1
@@ -1985,6 +1998,75 @@ still to be gated.
      - 64, 33
      - synchronized request in the idle state; core response
      - 2.1%
+   * - candidate file entries
+     - 16 x 40
+     - search clear, insert valid (COARSE) or update valid to this index
+     - 6 to 10 cycles each
+   * - peak unit stages 1, squares, power halves, 2, 3 and 4
+     - 111, 143, 112, 111, 129, 73
+     - retire valid or retire seen, then each stage's open flag registered
+     - 0.16% to 0.17%
+   * - peak unit tracker power, best peak, kept code and amplitude
+     - 32, 111, 30
+     - 2.2's load conditions (fine item and take, round start, fine done)
+     - 0.01% to 0.02%
+   * - peak unit hit count, list address and data, write-back index and
+       lag, power and amplitude out, insert registers
+     - 8, 40, 14, 30, 37
+     - 2.2's load conditions (coarse hit, fine last, list write)
+     - under 0.01%
+   * - lane array chain tags (input stage and stage 1)
+     - 19, 19
+     - first sample of a window, then its registered copy
+     - 0.05%
+   * - lane array chain samples (input stage and stage 1)
+     - 24, 24
+     - basis valid, then its registered copy, and the reset window
+     - 33.5%
+   * - lane array stream copies
+     - 24, 24
+     - the stream's window from its first basis sample to LANES-1 cycles
+       after its last, and the reset window
+     - 17.0%, 16.6%
+   * - lane array retire register
+     - 79
+     - a lane done, or the cycle after a retire
+     - 0.16%
+   * - subtraction slots, control, entry lag, residual words, distance step
+     - 22, 44, 10, 27, 15
+     - request or slots busy; START or not IDLE; 2.2's load conditions
+     - 0.00% to 1.44%
+
+Two of the chains open on more than 2.2's load condition, because 2.2 loads
+those banks in every cycle:
+
+* The peak unit's stages have no reset and take the lane array's retire
+  register in every cycle. That register reads zero between retires, so a
+  retire changes each stage twice, once with the item and once with the zeros
+  behind it. Stage 1 opens on retire_valid or a registered copy of it
+  (retire_seen), and each later stage on the registered open flag of the stage
+  before. The open flags reset to one, so the stages take the idle zeros
+  during reset as in 2.2.
+* The lane array's samples and stream copies follow the feeder, which changes
+  them only with basis_valid or within a stream's window.
+
+Banks without a reset that 2.2 loads during reset (the lane array's samples
+and streams, the six SRAM read registers) keep their gates open through reset
+and one cycle after it. A register reset_done, which resets to zero and sets
+at the first edge after reset, is the extra enable term, so these enables do
+not reset closed as the others do.
+
+These enables are exact only in the states that the design reaches, which the
+assertions check in every run. The other enables are 2.2's own load
+conditions.
+
+Some banks stay on the free clock. The candidate file's look-ahead compares
+(16 and 16 flops) follow insert_next_power in every cycle, and an enable for
+them would be a change detect as deep as the compare. The peak unit's copies
+of the file's read port (r1_data and the stage 4 centre, 10 flops each)
+follow the file, which the search clear also changes. The coarse threshold
+compare flags follow a setting. The lanes' valid flags, the subtraction
+unit's strobes and the other banks of fewer than eight flops are not gated.
 
 Checking the enables
 --------------------
@@ -1999,10 +2081,11 @@ are live in every bench and gap run. Each is seen to fail once on an enable
 with one term removed (make power-mutants, one run per row of
 power_23/enable_mutants.tsv).
 
-The 2.3 netlist is also proved equal to 2.2's RTL with the ID patch, with each
-gate taken as its bank's enable, in the functional mode with scan held off
-(make power-equivalence-synth before layout and power-equivalence on the
-routed netlist).
+The 2.3 netlist must also be proved equal to 2.2's RTL with the ID patch, with
+each gate taken as its bank's enable, in the functional mode with scan held
+off and both resets named (make power-equivalence-synth before layout and
+power-equivalence on the routed netlist). Three jobs have ended inconclusive,
+so this item is open and stands in signoff/pending.
 
 Scan and test enable
 --------------------
@@ -2014,6 +2097,18 @@ enable to scan_en, and the floorplan and scan check fails on a gate whose test
 enable is on any other net. For the four gates of 1.0 to 2.2 nothing changes.
 The scan shift simulation runs through the four chains of the routed 2.3
 netlist.
+
+Placement
+---------
+
+The grade's flow, constraints and closure stage are used as they are, with
+two additions for 2.3. A step after the floorplan connects every clock gate's
+test enable to scan_en. After global placement, any capture port register
+that lies east of the west column (60 um from the core's edge) goes back
+beside its pin, and detailed placement legalizes it. With the gates in, the
+placer had pulled the single-bit registers of cap_valid and cap_trigger to
+287 um, and the capture strip that the spare stage keeps free of groups then
+covered 1,300 cells out of any group's reach.
 
 What stays
 ----------

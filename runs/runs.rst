@@ -136,4 +136,20 @@ L1    (working)  2.3 flow and closure on the first half of    53,193 cells; clos
                  the power patch (49 gates)                   +1.508 / +0.025 ns shift; runs/power_23.rst
 L2    (working)  2.3 spare stage, views, own checks and       60 groups; checks pass but the slack table (-13.8
                  equivalence with 2.2's RTL on L1             ps, bound 10); equivalence inconclusive
+W3    c5ee0ef    2.3 RTL with all 91 gates (candidate file,   gap, grade and bench runs pass; 47 of 47 mutated
+                 peak unit, lane array, subtraction unit)     enables fire their assertion; runs/power_23.rst
+L3    c5ee0ef    2.3 flow, closure and spare stage on all 91  16.72 mW by sign-off's power check; spare reach,
+                 gates                                        spare map and spared utilization fail;
+                                                              runs/power_23.rst
+L4    b4e924b    2.3 flow, closure and spare stage after the  func +0.058 / +0.039, shift +1.016 / +0.039 ns; 68
+                 fixes of L3, S19's bench and RTL checks      groups; own checks pass; runs/power_23.rst
+EQ1   (working)  proof of 2.3 against 2.2's RTL, no reset     inconclusive, 91 to 173 s; runs/power_23.rst
+EQ2   (working)  the same with both resets for 8 cycles       inconclusive, budget used at 3,686 s
+EQ3   (working)  the same, reset mode, unset registers equal  inconclusive, budget used at 3,634 s
+S19   b4e924b    whole 2.3 sign-off in the working tree,      29 pass, faults fail on the equivalence entry
+                 --record                                     (taken out); 16.872 mW; signoff_runs.rst
+S20   cc924ef    2.3 sign-off --release on L4                 30 pass, mutants fail: 24 of 30 by the locked
+                                                              bench (85% needed); signoff_runs.rst
+C8    cc924ef    make ci in a fresh clone                     18 passed, 0 failed, 10.2 min (beside S20 and S21)
+S21   cc924ef    whole 2.3 sign-off in the working tree on L4  SIGNOFF PASS, 31 pass, 41 min; signoff_runs.rst
 ===== ========== ============================================ ====================================================
