@@ -146,9 +146,9 @@ file. Their transfers complete with no wait state in every core state, also whil
 the core is in reset. Every other address is a core address. Its transfer crosses
 into clk_core and back, and apb_pready stays low until the answer returns. The
 number of wait states depends on the phase of the two clocks and is not fixed. At
-the nominal clock rates a core transfer completes within 16 pclk cycles of its
-setup phase. A transfer that ends in an error may complete with or without wait
-states.
+the nominal clock rates a core transfer completes within 16 pclk cycles counted
+from its setup phase, so with at most 14 wait states. A transfer that ends in an
+error may complete with or without wait states.
 
 A transfer completes with apb_pslverr high, and has no effect, in these cases:
 
@@ -315,7 +315,8 @@ Identification and control
      - capture valid, a complete capture is stored
    * -
      - [5]
-     - overflow, an accumulator saturated since START or RERUN
+     - overflow, a lane accumulator saturated in the coarse or fine pass since
+       START or RERUN
    * -
      - [6]
      - low energy, the search ended on a source below the energy floor
@@ -497,7 +498,7 @@ A read of word 0 takes the whole of entry i into the snapshot register and
 returns its lag and power. A read of word 1 returns the snapshot's amplitude,
 whatever entry word 0 last took, so the index in a word 1 address is not used.
 To read entry i, read word 0 and then word 1. The snapshot is 0 after a core
-reset.
+reset; START and RERUN leave it as it is.
 
 
 Capture interface
@@ -557,9 +558,10 @@ Reset of one domain
      - The register file returns to its reset values and a pending request is
        dropped. apb_pready is low while presetn is low and until the pclk reset
        synchronizer releases, two pclk edges after presetn rises. A transfer in
-       that time waits and then completes normally. The core finishes a running
-       measurement with the settings it copied at START or RERUN, irq_done and
-       IRQ_ENABLE are unchanged, and the results can be read after the release.
+       that time waits and is then handled as one that begins at the release.
+       The core finishes a running measurement with the settings it copied at
+       START or RERUN, irq_done and IRQ_ENABLE are unchanged, and the results
+       can be read after the release.
    * - cap_valid while the core is in reset or not armed
      - ignored
 
@@ -625,9 +627,10 @@ requests can meet on one address or resource.
        the core to IDLE.
    * - core addresses
      - presetn while a transfer waits
-     - The transfer is abandoned. A command that had passed the core's reset
-       guard is carried out (a START runs with the settings it copied), and one
-       that had not is dropped. Read STATUS afterwards to find out.
+     - The transfer is abandoned. A command or candidate word-0 read that had
+       passed the core's reset guard is carried out (a START runs with the
+       settings it copied, and the read loads the snapshot), and one that had
+       not is dropped. Read STATUS afterwards to find out.
    * - settings
      - write during a measurement
      - Accepted, used from the next START or RERUN.
@@ -877,11 +880,12 @@ Clocks and resets
 -----------------
 
 clk_core is the front end's sample clock and pclk the APB clock. They need no
-phase or frequency relation. Both resets are asserted asynchronously and
-released inside the block through its own synchronizers, so no reset sequence
-between the two domains is needed. The constraints give rst_core_n and presetn
-no port budget and bound only their travel from the pin to the flops, at
-8.138 ns.
+phase or frequency relation. pclk may stop between transfers, and a measurement
+then runs on and raises irq_done without it. Both resets are asserted
+asynchronously and released inside the block through its own synchronizers, so
+no reset sequence between the two domains is needed. The constraints give
+rst_core_n and presetn no port budget and bound only their travel from the pin
+to the flops, at 8.138 ns.
 
 irq_done is a clk_core level. An interrupt controller on another clock must
 synchronize it.
@@ -1232,9 +1236,10 @@ die, pins and abstract. It differs from 1.1 in these points only:
    * - APB and scan budgets
      - 8 ns in and 9 ns out on pclk, shift at 20 MHz
      - unchanged
-   * - COARSE_CYCLES after a pass without a hit at lag 127 (2 lanes)
+   * - COARSE_CYCLES after a pass without a hit at lag 126 or 127 (2 lanes)
      - 49,181 or 49,182, by the phase of START or RERUN
-     - 49,183, whatever the phase (one more with a hit at lag 127)
+     - 49,183, whatever the phase; one more with a coarse hit at lag 126 and
+       two more with one at lag 127
    * - coarse pass
      - about 400 us
      - about 320 us

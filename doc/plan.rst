@@ -57,7 +57,9 @@ threshold, the subtraction unit reports it as a source. It divides the fine
 correlation by the basis energy to get the complex amplitude, scales the basis by
 it and subtracts it from the residual. The entry is retired, and the next round
 searches the cleaned residual. This is what lets a weak source be found next to a
-strong one, whose sidelobes would otherwise mask it.
+strong one, if one of the 16 candidates covers its lag. The strong source's
+coarse sidelobes compete for those entries, so a source near their level can be
+missed.
 
 **Report.** The search ends after eight sources, when no live entry is left, when
 the strongest result of a round is at or below the fine threshold, or after a
@@ -453,12 +455,16 @@ with saturation::
     acc_i = sat(acc_i + (ri*bi + rq*bq), 32)
     acc_q = sat(acc_q + (rq*bi - ri*bq), 32)
 
-Any saturation sets the sticky overflow bit in STATUS.
+A saturation of a lane accumulator, in either pass, sets the sticky overflow bit
+in STATUS.
 
 The coarse pass computes, for l = 0 to 127 over n = 0 to 767, with rxd the
 decimated receive and bd the decimated basis::
 
     acc(l) = sum of r12(rxd[n + l]) * conj(bd[n])
+
+The terms are added in ascending n (k in the fine pass), each with its own
+saturation.
 
 Power
 -----
@@ -1400,11 +1406,14 @@ Cycle counts
 ------------
 
 A coarse pass at two lanes takes 49,183 cycles in the grade: 1.1's 49,181 and
-the two cycles of the peak unit's power stages. A pass whose last lag (127) is
-a coarse hit takes one cycle more, as in 1.1. COARSE_CYCLES x LANES is 98,366,
-within the limit of 100,270, and the pass takes 320 us where 1.1 takes 400 us
-at 122.88 MHz. A fine entry takes two cycles more and a subtraction about 80
-more, which is under 1% of a measurement.
+the two cycles of the peak unit's power stages, whatever the phase. A pass
+with a coarse hit at lag 126 takes one cycle more and one with a hit at lag 127
+two more, because these lags retire in the last two cycles and the peak unit
+stays busy through a hit's list write and the candidate insert a cycle later.
+COARSE_CYCLES x LANES is 98,366 to 98,370, within the limit of 100,270, and the
+pass takes 320 us where 1.1 takes 400 us at 122.88 MHz. A fine round takes two
+cycles more and a subtraction about 80 more, which is under 1% of a
+measurement.
 
 Range and velocity
 ------------------

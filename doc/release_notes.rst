@@ -444,9 +444,10 @@ What changed
 
 * clk_core is 153.6 MHz (6.510 ns). The capture bus keeps its 5.29 ns input
   delay and irq_done its 3.7 ns output delay, and APB and scan are unchanged.
-* COARSE_CYCLES reads 49,183 after a pass at two lanes (one more with a hit at
-  lag 127), whatever the phase of START or RERUN. In 1.1 it read 49,181 or
-  49,182 by that phase. No other register value differs.
+* COARSE_CYCLES reads 49,183 after a pass at two lanes, whatever the phase of
+  START or RERUN, one more with a coarse hit at lag 126 and two more with one
+  at lag 127. In 1.1 it read 49,181 or 49,182 by that phase. No other register
+  value differs.
 * The 512 samples of delay span about 440 m at 153.6 MHz, and VELOCITY = 859
   reports millimetres (1,073 at 122.88 MHz).
 * The RTL is the 1.1 RTL with ``grade_153/rtl.patch``: carry-save and
@@ -525,7 +526,7 @@ additions:
 * A divide in the subtraction unit takes 57 cycles instead of 19, and the
   grade has about 1,100 more registers than 1.1.
 * The registers run's phase dependence noted under 1.1 is gone in 2.0: every
-  pass without a hit at lag 127 takes 49,183 cycles.
+  pass without a hit at lag 126 or 127 takes 49,183 cycles.
 * The two mutants that survived the first draw on the grade's RTL in new code
   (the energy floor's high-half compare and the lanes' clamped adder) are
   caught by runs of the grade's own bench; that bench does not count at a
