@@ -38,6 +38,19 @@ unit-test:
 	    tail -n 1 $(CI_BUILD)/unit/$$bench.log; \
 	done
 
+# The reset guard's benches, run inside each patched copy that carries the
+# guard, whose benches take the copy's own wiring of the synchronizers
+GUARD_BENCHES := reset_guard sequencer_guard
+.PHONY: guard-test
+guard-test: eco-src metal-src power-src
+	mkdir -p $(CI_BUILD)/guard
+	set -e; for source in $(ECO_SRC) $(METAL_SRC) $(POWER_SRC); do for bench in $(GUARD_BENCHES); do \
+	    log=$(CURDIR)/$(CI_BUILD)/guard/$$(basename $$(dirname $$source))_$$bench.log; \
+	    (cd $$source && $(SIMULATE) -f tests/unit/$$bench.f --top $${bench}_tb --seed 1 --timescale 1ns/1ps) \
+	        > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    echo "$$source $$bench: $$(tail -n 1 $$log)"; \
+	done; done
+
 core-test:
 	mkdir -p $(CI_BUILD)/unit
 	set -e; for name in $(CASES); do \
@@ -206,7 +219,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 # Releases 1.0, 1.1 (the ECO on 1.0), 2.0 (the 153.6 MHz grade), 2.1 (2.0
-# with spare cells), 2.2 (the metal-only change on 2.1) and 2.3 (the grade
+# with spare cells), 2.2 (2.1's recipe on the 2.2 sources) and 2.3 (the grade
 # with clock gates): for each, the project's own checks run on the routed
 # layout first, then the sign-off command on every check; all must pass.
 # signoff-1.0 to signoff-2.3 sign off one release each. make signoff builds
@@ -270,8 +283,7 @@ signoff-2.1: $(SIGNOFF_LAYOUTS)
 
 signoff-2.2: $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory metal-views
-	$(MAKE) metal-slack metal-check-nets metal-check-except metal-check-gds metal-check-spares metal-check-floorplan \
-	    metal-checks metal-check-views metal-check-abstract metal-test
+	$(MAKE) metal-checks metal-check-views metal-check-abstract metal-test
 	signoff run signoff/pimd_metal.toml $(SIGNOFF_FLAGS_2_2) --out build/signoff/pimd_metal
 	$(MAKE) metal-report-paths SIGNOFF_OUT=build/signoff/pimd_metal
 

@@ -297,7 +297,8 @@ def main():
             if directions[master].get(pin) != "output":
                 connections.append((new_cells[instance], pin, realize(net)))
 
-    # The clock and reset of a changed register must be as they were.
+    # The clock and reset of a changed register must be as they were, but for
+    # a reset that the new RTL takes away, which is tied off as synthesis ties it.
     rewires = []
     for kind, name in roots:
         instance = new_registers[name]
@@ -310,6 +311,10 @@ def main():
                 continue
             was = source(old, old.pins[old_instance][pin])
             now = source(new, new.pins[instance][pin])
+            if now[0] != "port" and new.cells[now[0]] in TIE and pin == "RESET_B":
+                if was[0] == "port" or old.cells[was[0]] not in TIE:
+                    rewires.append((old_instance, pin, realize(new.pins[instance][pin])))
+                continue
             if (old.register_name(was[0]) if was[0] != "port" else was) != \
                     (new.register_name(now[0]) if now[0] != "port" else now):
                 raise SystemExit(f"{name} {pin} comes from {now} in place of {was}")

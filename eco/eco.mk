@@ -5,7 +5,7 @@
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/four_state.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/reset_guard.patch eco/four_state.patch $(wildcard eco/tb.patch)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
 .PHONY: eco-src
@@ -13,11 +13,11 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 # Patched copy of the RTL and the testbench
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_state_tb.sv $(ECO_PATCHES)
+$(ECO_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_state_tb.sv $(wildcard tests/unit/*_guard_tb.sv) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/four_state $(ECO_SRC)/tests/
+	cp -r tests/four_state tests/unit $(ECO_SRC)/tests/
 	set -e; for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	touch $@
 
@@ -93,13 +93,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 eco-layout: eco-gds
 
 # Own checks on the ECO database
-# The same checks as on 1.0, on the ECO's netlist, chains and patched RTL.
+# The same checks as on 1.0, on the ECO's netlist, chains and patched RTL. The
+# proof starts both designs from both resets, because the second flops of the
+# reset-state synchronizers have no reset of their own.
 ECO_CHECKS := build/checks/eco
 ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
                      CHECKS_STITCH_REPORT=$(ECO_WORK)/reports/scan_chains.txt \
                      CHECKS_SYNTH_NETLIST=$(ECO_NETLIST) CHECKS_RTL="$(ECO_RTL)" \
                      EQUIVALENCE_DIR=$(ECO_CHECKS)/equivalence DESIGN_JSON=eco/design.json \
-                     FOUR_STATE_TB=$(CURDIR)/$(ECO_SRC)/tests/four_state/four_state_tb.sv
+                     FOUR_STATE_TB=$(CURDIR)/$(ECO_SRC)/tests/four_state/four_state_tb.sv \
+                     EQUIVALENCE_RESET="presetn=0 rst_core_n=0"
 
 .PHONY: eco-checks eco-check-floorplan eco-check-except
 eco-checks: eco-layout eco-check-except

@@ -15,11 +15,11 @@ GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL))
 # Patched copy of the RTL and the testbench
 grade-src: $(GRADE_SRC)/.patched
 
-$(GRADE_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_state_tb.sv $(GRADE_PATCHES)
+$(GRADE_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_state_tb.sv $(wildcard tests/unit/*_guard_tb.sv) $(GRADE_PATCHES)
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)/tests
 	cp -r rtl tb $(GRADE_SRC)/
-	cp -r tests/four_state $(GRADE_SRC)/tests/
+	cp -r tests/four_state tests/unit $(GRADE_SRC)/tests/
 	set -e; for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch; done
 	touch $@
 
@@ -128,8 +128,9 @@ grade-check-floorplan: $(GRADE_RESULTS)/3_place.def
 	UTILIZATION_WINDOW="55.8 57.8 60.0" PLACED_DEF=$< LEF_FILES="$(LEFS)" \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+GRADE_TOML ?= signoff/pimd_153.toml
 grade-early: $(GRADE_RESULTS)/3_place.def
-	signoff run signoff/pimd_153.toml --early $< --out $(GRADE_WORK)/early
+	signoff run $(GRADE_TOML) --early $< --out $(GRADE_WORK)/early
 
 # Endpoints under SLACK_MAX at the slow corner in the functional mode, by unit:
 # make grade-endpoints STAGE=4_cts (placement estimates) or STAGE=6_final SPEF=...

@@ -12,12 +12,12 @@ POWER_CHECK_STAGE ?= $(POWER_SPARE_RESULTS)/6_final
 # without its clock gates.
 power-reference: $(POWER_REFERENCE)/.patched
 
-$(POWER_REFERENCE)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv tb/pimd_grade_tb.sv) tests/four_state/four_state_tb.sv \
+$(POWER_REFERENCE)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv tb/pimd_grade_tb.sv) tests/four_state/four_state_tb.sv $(wildcard tests/unit/*_guard_tb.sv) \
         $(POWER_REFERENCE_PATCHES)
 	rm -rf $(POWER_REFERENCE)
 	mkdir -p $(POWER_REFERENCE)/tests
 	cp -r rtl tb $(POWER_REFERENCE)/
-	cp -r tests/four_state $(POWER_REFERENCE)/tests/
+	cp -r tests/four_state tests/unit $(POWER_REFERENCE)/tests/
 	set -e; for patch in $(POWER_REFERENCE_PATCHES); do patch -s -p1 -d $(POWER_REFERENCE) < $$patch; done
 	touch $@
 

@@ -13,11 +13,11 @@ POWER_RTL := $(addprefix $(POWER_SRC)/,$(RTL))
 # revision and the clock gates
 power-src: $(POWER_SRC)/.patched
 
-$(POWER_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv tb/pimd_grade_tb.sv) tests/four_state/four_state_tb.sv $(POWER_PATCHES)
+$(POWER_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv tb/pimd_grade_tb.sv) tests/four_state/four_state_tb.sv $(wildcard tests/unit/*_guard_tb.sv) $(POWER_PATCHES)
 	rm -rf $(POWER_SRC)
 	mkdir -p $(POWER_SRC)/tests
 	cp -r rtl tb $(POWER_SRC)/
-	cp -r tests/four_state $(POWER_SRC)/tests/
+	cp -r tests/four_state tests/unit $(POWER_SRC)/tests/
 	set -e; for patch in $(POWER_PATCHES); do patch -s -p1 -d $(POWER_SRC) < $$patch; done
 	touch $@
 

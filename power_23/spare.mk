@@ -159,9 +159,9 @@ power-spare-check-except: $(POWER_SPARE_RESULTS)/6_final.odb $(POWER_SPARE_STAGE
 
 # Groups against the plan: the mix, the reach from every standard cell, the
 # capture strip, the ties and the open outputs. The count is 2.3's own: on
-# its closed layout the plan gives 20 groups at 100 um, 47 at 200 um and one
-# for the rest, 68 groups and 1,292 cells (2.1: 63 groups).
-POWER_SPARE_GROUPS ?= 68
+# its closed layout the plan gives 16 groups at 100 um and 47 at 200 um, which
+# leave nothing to cover, 63 groups and 1,197 cells (2.1 and 2.2: 63 groups).
+POWER_SPARE_GROUPS ?= 63
 POWER_SPARE_CHECK_DEF ?= $(POWER_SPARE_RESULTS)/6_final.def
 
 power-spare-check: $(POWER_SPARE_RESULTS)/6_final.odb scripts/check_spares.tcl

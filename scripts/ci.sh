@@ -25,6 +25,7 @@ step() {
 step model          make model-test
 step cases          make cases-check
 step unit-benches   make unit-test
+step guard-benches  make guard-test
 step engine-bench   make core-test
 step signoff-bench  make bench-signoff
 step eco-bench      make eco-bench-signoff
@@ -38,6 +39,7 @@ step grade-flow     make grade-flow-ci
 step grade-early    make grade-early
 step metal-bench    make metal-bench-signoff
 step metal-tests    make metal-test METAL_TEST_PERIODS=6.510
+step metal-flow     make metal-flow-ci metal-early
 step power-tests    make power-test power-bench-signoff POWER_TEST_PERIODS=6.510
 step power-flow     make power-flow-ci power-early
 

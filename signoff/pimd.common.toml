@@ -1,7 +1,7 @@
 # Pterosaur-PIMD sign-off settings shared by release 1.0 (pimd.toml), the
 # release 1.1 ECO (pimd_eco.toml) and the release 2.0 grade (pimd_153.toml):
-# macros, port budgets of the test modes, inserted scan, crossings and allowed
-# structures. Each configuration gives its own modes, since the grade's
+# macros, port budgets of the test modes, inserted scan, the crossings between
+# the register file and the core, and allowed structures. Each configuration gives its own modes, since the grade's
 # constraints take its clk_core period.
 
 # The flow platform's copy of this view limits A_DOUT to 6.4e-14 pF, which no
@@ -59,13 +59,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
-# asynchronous inputs and crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "presetn"]
-modes = ["func"]
-reason = "each reset is released through a two-flop reset synchronizer in its own domain, and seen by the other domain through a reset-state synchronizer"
-
+# crossings (each configuration lists the two resets' own entry)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request_q", "u_apb_regs.acknowledge_q"]

@@ -12,6 +12,19 @@ synth = "build/grade_153/synth/pimd.v"
 def = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"
 gds = "$flow/results/ihp-sg13g2/pimd/base/6_final.gds"
 
+# The two resets
+# They reach only the reset synchronizer of their own domain and the other
+# domain's reset-state synchronizer. In this release the reset-state flag
+# falls with the reset and enters several flops of the receiving domain
+# unregistered, which this check does not judge (Pterosaur-PIMD release
+# notes, Known limitations).
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_pclk_reset_sync.stage1_q", "u_pclk_reset_sync.stage2_q", "u_pclk_state_sync.stage1_q", "u_pclk_state_sync.stage2_q", "u_core_state_sync.stage1_q", "u_core_state_sync.stage2_q"]
+modes = ["func"]
+reason = "each reset clears the two flops of its own domain's reset synchronizer, which release it two edges after the pin rises, and the two flops of the other domain's reset-state synchronizer"
+
 # modes, with the grade's clk_core period of 6.510 ns
 [[mode]]
 name = "func"

@@ -11,6 +11,18 @@ synth = "build/power_23/synth/pimd.v"
 def = "$flow/results/ihp-sg13g2/pimd/base/6_final.def"
 gds = "$flow/results/ihp-sg13g2/pimd/base/6_final.gds"
 
+# The two resets
+# They reach only the reset synchronizer of their own domain, the first flop
+# of the other domain's reset-state synchronizer, whose second flop samples it
+# at a clock edge, and the pclk side's second copy of the core reset state,
+# which only PSLVERR takes (Pterosaur-PIMD specification, The reset guard).
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_pclk_reset_sync.stage1_q", "u_pclk_reset_sync.stage2_q", "u_pclk_state_sync.stage1_q", "u_core_state_sync.stage1_q", "u_core_state_async.stage1_q", "u_core_state_async.stage2_q"]
+modes = ["func"]
+reason = "each reset clears the two flops of its own domain's reset synchronizer, which release it two edges after the pin rises; in the other domain it clears the first flop of the reset-state synchronizer, whose second flop passes the state on at a clock edge, and the two flops of the copy that decides PSLVERR alone"
+
 # modes, with the grade's clk_core period of 6.510 ns
 [[mode]]
 name = "func"

@@ -88,11 +88,12 @@ SPARE_NETS_DEF ?= $(SPARE_RESULTS)/6_final.def
 spare-check-nets: $(SPARE_RESULTS)/6_final.odb spare/compare_nets.py
 	python3 spare/compare_nets.py $(SPARE_START).def $(SPARE_NETS_DEF) '$(SPARE_TIE_NETS)'
 
-# The frozen exceptions of signoff/pimd_spare.toml are the stage's record.
+# The frozen exceptions of the sign-off configuration are the stage's record.
+SPARE_TOML ?= signoff/pimd_spare.toml
 spare-check-except: $(SPARE_STAGE)/placed.odb
-	python3 -c 'import sys, tomllib; listed = tomllib.load(open("signoff/pimd_spare.toml", "rb"))["frozen"]["except"]; \
+	python3 -c 'import sys, tomllib; listed = tomllib.load(open("$(SPARE_TOML)", "rb"))["frozen"]["except"]; \
 	    made = open("$(SPARE_STAGE)/frozen_except.txt").read().split(); \
-	    sys.exit(0 if listed == made else "frozen exceptions in signoff/pimd_spare.toml differ from the spare record: " \
+	    sys.exit(0 if listed == made else "frozen exceptions in $(SPARE_TOML) differ from the spare record: " \
 	    + " ".join(sorted(set(listed) ^ set(made))[:10]))'
 	@echo "frozen exceptions match the spare record"
 
@@ -234,10 +235,13 @@ spare-check-abstract:
 
 # Spare map, one session a corner on the views' own extraction
 # These rules are made only by the second make, where VIEWS is 2.1's folder.
+# SPARE_MAP_INVERTER_PAIRS=1 lets the map follow inverter pairs on the
+# scan-enable tree, where a layout's repair started the tree with them.
+SPARE_MAP_INVERTER_PAIRS ?=
 $(SPARE_VIEWS)/spare_map/%.tsv: $(VIEWS_DB) $(SPARE_VIEWS)/pimd_%.spef spare/spare_map.tcl scripts/units.tcl $(SDC)
 	mkdir -p $(@D) $(SPARE_VIEWS)/logs
 	PIMD_MODE=func PIMD_CORE_PERIOD=6.510 PIMD_SDC=$(SDC) SPARE_MAP_CORNER=$* SPARE_MAP_DB=$(VIEWS_DB) \
-	    SPARE_MAP_SPEF=$(SPARE_VIEWS)/pimd_$*.spef SPARE_MAP_TABLE=$@ \
+	    SPARE_MAP_SPEF=$(SPARE_VIEWS)/pimd_$*.spef SPARE_MAP_TABLE=$@ SPARE_MAP_INVERTER_PAIRS=$(SPARE_MAP_INVERTER_PAIRS) \
 	    $(LAYOUT) spare/spare_map.tcl > $(SPARE_VIEWS)/logs/spare_map_$*.log 2>&1 \
 	    || { tail -n 20 $(SPARE_VIEWS)/logs/spare_map_$*.log; exit 1; }
 	grep '^SPARE MAP:' $(SPARE_VIEWS)/logs/spare_map_$*.log

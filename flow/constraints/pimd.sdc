@@ -129,8 +129,9 @@ if {$mode eq "layout"} {
 # Asynchronous resets
 set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
-# The resets assert asynchronously and are released through two-flop reset
-# synchronizers, so only their travel time to the flops is bounded.
+# The reset pins reach only the flops of the reset and reset-state
+# synchronizers, so only that travel is bounded. One clk_core period keeps a
+# reset that lands at a guard's sampling edge inside the guard's window.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Asynchronous inputs have no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
