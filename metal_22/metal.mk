@@ -30,7 +30,15 @@ metal-bench-signoff: metal-src
 # grade's and the spare stage's rules with 2.2's folders and sources. The
 # checks and views below are 2.1's, made the same way.
 METAL_GROUPS := 63
-METAL_SETTINGS = GRADE_BUILD=$(METAL_BUILD)/grade GRADE_PATCHES="$(METAL_PATCHES)" \
+# 2.1's groups had to leave every signed-off 2.0 endpoint within 10 ps. 2.2's
+# closed layout has signed off nothing yet, so an endpoint may lose more where
+# its setup and hold slack stay at 0.5 ns or above, far from any repair margin.
+METAL_SLACK_FLOOR := 0.5
+# The 2.2 layout's capture logic reaches out of the capture strip, as 2.3's
+# does, so the grid covers those cells first (make metal-checks failed on
+# 1,741 cells up to 345.6 um from a group without it).
+METAL_SETTINGS = GRADE_BUILD=$(METAL_BUILD)/grade GRADE_PATCHES="$(METAL_PATCHES)" SPARE_SLACK_FLOOR=$(METAL_SLACK_FLOOR) \
+                 SPARE_COVER_OUTSIDE_STRIP=1 \
                  GRADE_CHECKS=build/checks/metal_22_grade GRADE_VIEWS=build/views_2_2_grade \
                  SPARE_BUILD=$(METAL_BUILD)/spare SPARE_CHECKS=build/checks/metal_22 SPARE_VIEWS=build/views_2_2 \
                  SPARE_GROUPS=$(METAL_GROUPS) SPARE_TOML=signoff/pimd_metal.toml GRADE_TOML=signoff/pimd_metal.toml \

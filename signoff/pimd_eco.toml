@@ -74,7 +74,7 @@ reason = "release 1.1 is an ECO: its nine new scan flops and seven leaf buffers 
 except = [
     "u_core_state_async.stage2_q$_DFF_PN0_",
     "u_core_state_async.stage1_q$_DFF_PN0_",
-    "u_core.request_stage_q[3]$_DFF_PN0_",
+    "u_core.request_stage_q\\[3\\]$_DFF_PN0_",
     "u_apb_regs.core_guard_last_q$_DFFE_PN0P_",
     "u_apb_regs.index_step_q$_DFF_PN0_",
     "u_core.answer_irq_enable_q$_DFFE_PN0P_",

@@ -19,8 +19,9 @@ def read_table(path):
     return rows
 
 
-def main(limit, triples, list_path=None, list_bound=None):
+def main(limit, triples, list_path=None, list_bound=None, floor=None):
     failed = False
+    excused = 0
     listed = set()
     print(f"{'mode and corner':18} {'check':6} {'before':>9} {'after':>9} {'change':>9}  endpoint")
     for label, before_path, after_path in triples:
@@ -47,7 +48,10 @@ def main(limit, triples, list_path=None, list_bound=None):
                 worst = min(worst, change)
                 print(f"{label:18} {check:6} {old:9.4f} {new:9.4f} {change:+9.4f}  {endpoint}")
                 if change < -limit:
-                    failed = True
+                    if floor is not None and new >= floor:
+                        excused += 1
+                    else:
+                        failed = True
                 if list_bound is not None and change < -list_bound:
                     listed.add(endpoint)
         added = sorted(set(after) - set(before))
@@ -57,20 +61,24 @@ def main(limit, triples, list_path=None, list_bound=None):
         with open(list_path, "w") as out:
             for endpoint in sorted(listed):
                 out.write(endpoint + "\n")
+    kept = f" but {excused} that keep {floor} ns or more" if floor is not None else ""
     if failed:
-        print(f"SLACK CHANGES FAIL: an endpoint lost more than {limit} ns or is missing")
+        print(f"SLACK CHANGES FAIL: an endpoint lost more than {limit} ns{kept}, or is missing")
         return 1
-    print(f"SLACK CHANGES PASS: no endpoint lost more than {limit} ns")
+    print(f"SLACK CHANGES PASS: no endpoint lost more than {limit} ns{kept}")
     return 0
 
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
-    list_path = list_bound = None
+    list_path = list_bound = floor = None
     if arguments[:1] == ["--list"]:
         list_path, list_bound = arguments[1], float(arguments[2])
         arguments = arguments[3:]
+    if arguments[:1] == ["--floor"]:
+        floor = float(arguments[1])
+        arguments = arguments[2:]
     if len(arguments) < 4 or (len(arguments) - 1) % 3:
-        sys.exit("usage: slack_changes.py [--list FILE BOUND_NS] LIMIT_NS LABEL BEFORE AFTER [...]")
+        sys.exit("usage: slack_changes.py [--list FILE BOUND_NS] [--floor NS] LIMIT_NS LABEL BEFORE AFTER [...]")
     sys.exit(main(float(arguments[0]),
-                  [tuple(arguments[i:i + 3]) for i in range(1, len(arguments), 3)], list_path, list_bound))
+                  [tuple(arguments[i:i + 3]) for i in range(1, len(arguments), 3)], list_path, list_bound, floor))

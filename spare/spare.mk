@@ -24,6 +24,9 @@ SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The second round's layout is release 2.1.
 SPARE_FIRST := $(SPARE_STAGE)/first
 # Reach of the groups (doc/plan.rst): one pitch, along x and y
+# SPARE_COVER_OUTSIDE_STRIP=1 lets the grid cover cells outside the capture
+# strip first, where a layout's capture logic reaches out of it.
+SPARE_COVER_OUTSIDE_STRIP ?=
 SPARE_DISTANCE_UM := 200
 SPARE_DENSE_DISTANCE_UM := 100
 SPARE_DENSE_UNITS := u_apb_regs.* u_core.u_sequencer.* u_core.u_peak_unit.*
@@ -42,6 +45,7 @@ $(SPARE_FIRST)/placed.odb: $(SPARE_START).odb spare/place_spares.tcl
 	SPARE_START_DB=$(SPARE_START).odb SPARE_RECORD_DIR=$(@D) SPARE_PLACED_DB=$@ SPARE_PLACED_DEF=$(@D)/placed.def \
 	    SPARE_WIRE_COST_UM=$(SPARE_WIRE_COST_UM) SPARE_KEEP_APART= FILL_CELLS="$(FILL_CELLS)" \
 	    SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM) SPARE_DENSE_DISTANCE_UM=$(SPARE_DENSE_DISTANCE_UM) \
+	    SPARE_COVER_OUTSIDE_STRIP=$(SPARE_COVER_OUTSIDE_STRIP) \
 	    $(LAYOUT) spare/place_spares.tcl > $(@D)/place.log 2>&1 || { tail -n 20 $(@D)/place.log; exit 1; }
 	grep '^SPARE:' $(@D)/place.log
 
@@ -50,6 +54,7 @@ $(SPARE_STAGE)/placed.odb: $(SPARE_START).odb spare/place_spares.tcl $(SPARE_FIR
 	    SPARE_WIRE_COST_UM=$(SPARE_WIRE_COST_UM) SPARE_KEEP_APART=$(SPARE_FIRST)/keep_apart.txt \
 	    SPARE_KEEP_MARGIN_UM=$(SPARE_KEEP_MARGIN_UM) FILL_CELLS="$(FILL_CELLS)" \
 	    SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM) SPARE_DENSE_DISTANCE_UM=$(SPARE_DENSE_DISTANCE_UM) \
+	    SPARE_COVER_OUTSIDE_STRIP=$(SPARE_COVER_OUTSIDE_STRIP) \
 	    $(LAYOUT) spare/place_spares.tcl > $(@D)/place.log 2>&1 || { tail -n 20 $(@D)/place.log; exit 1; }
 	grep '^SPARE:' $(@D)/place.log
 
@@ -138,8 +143,11 @@ $(SPARE_SLACK)/$(1)_%_$(2).tsv: $(SPARE_SLACK)/$(1)_$(2).spef spare/slack_table.
 endef
 $(foreach layout,start first spare,$(foreach corner,slow fast,$(eval $(call spare_slack_rule,$(layout),$(corner)))))
 
+# SPARE_SLACK_FLOOR, where set, lets an endpoint lose more than the limit if
+# its slack stays at or above the floor.
+SPARE_SLACK_FLOOR ?=
 spare-slack: $(SPARE_SLACK_TABLES) spare/slack_changes.py
-	python3 spare/slack_changes.py $(SPARE_SLACK_LIMIT) \
+	python3 spare/slack_changes.py $(if $(SPARE_SLACK_FLOOR),--floor $(SPARE_SLACK_FLOOR)) $(SPARE_SLACK_LIMIT) \
 	    $(foreach mode,func shift,$(foreach corner,slow fast,\
 	        $(mode)_$(corner) $(SPARE_SLACK)/start_$(mode)_$(corner).tsv $(SPARE_SLACK)/spare_$(mode)_$(corner).tsv)) \
 	    > $(SPARE_BUILD)/slack_changes.txt; status=$$?; grep -E '^[a-z]+_[a-z]+: |^SLACK' $(SPARE_BUILD)/slack_changes.txt; \
