@@ -79,9 +79,15 @@ NETLIST := $(FLOW_BUILD)/synth/pimd.v
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := flow/constraints/pimd.sdc
 
+# A release laid out with 1.0's flow (1.1) gives its folder, sources,
+# settings and pin placement by these, in a second make.
+FLOW_RTL ?= $(RTL)
+FLOW_DESIGN_CONFIG ?= flow/config.mk
+FLOW_PIN_PLACEMENT ?=
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
-       PIMD_NETLIST=$(CURDIR)/$(NETLIST)
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+       PIMD_NETLIST=$(CURDIR)/$(NETLIST) PIMD_PIN_PLACEMENT=$(FLOW_PIN_PLACEMENT)
 
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl \
                      flow/gap_rows.tcl flow/tracks.tcl flow/fastroute.tcl \
@@ -95,12 +101,12 @@ GLOBAL_ROUTE_SCRIPTS := flow/fastroute.tcl
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+$(NETLIST): $(FLOW_RTL) $(SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(FLOW_BUILD)/synth
-	$(SYNTHESIZE) $(FLOW_BUILD)/synth $(RTL) 2>&1 | tee $(FLOW_BUILD)/synth/synth.log; \
+	$(SYNTHESIZE) $(FLOW_BUILD)/synth $(FLOW_RTL) 2>&1 | tee $(FLOW_BUILD)/synth/synth.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
-$(RESULTS)/1_synth.odb: $(NETLIST) flow/config.mk
+$(RESULTS)/1_synth.odb: $(NETLIST) $(sort flow/config.mk $(FLOW_DESIGN_CONFIG))
 	$(ORFS) do-yosys do-1_synth
 
 floorplan: $(RESULTS)/2_floorplan.def

@@ -72,7 +72,7 @@ class Design:
         cell = self.cells[cell_name]
         if FLOPS.match(cell["type"]):
             names = self.aliases.get(cell["connections"]["Q"][0], [cell_name])
-            return sorted(names, key=lambda name: (-name.count("."), name))
+        return sorted(names, key=lambda name: (-name.count("."), name))
         return [cell_name]
 
     def signature(self, bit):
@@ -136,10 +136,7 @@ def main():
     new = new_design.sinks()
     old_names = {name for name, _ in old}
     new_names = {name for name, _ in new}
-    changed = {key[0] for key, signature in new.items() if key in old and old[key] != signature}
-    # A register that keeps its name but loses or gains a pin (a reset taken away, say)
-    changed |= {name for name, pin in set(old) ^ set(new) if name in old_names and name in new_names}
-    changed = sorted(changed)
+    changed = sorted({key[0] for key, signature in new.items() if key in old and old[key] != signature})
     added = sorted(new_names - old_names)
     removed = sorted(old_names - new_names)
 

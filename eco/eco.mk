@@ -1,6 +1,6 @@
-# Release 1.1: the functional ECO on the routed 1.0 database, included by the Makefile
+# Release 1.1: the 1.1 sources laid out with 1.0's flow and pins, included by the Makefile
 #
-# The 1.0 sources stay as they are. The ECO's RTL and bench are the patches in
+# The 1.0 sources stay as they are. 1.1's RTL and bench are the patches in
 # eco/, applied to a copy of the sources in build/eco/src.
 
 ECO_BUILD := build/eco
@@ -21,113 +21,58 @@ $(ECO_SRC)/.patched: $(RTL) $(wildcard tb/pimd_tb*.sv) tests/four_state/four_sta
 	set -e; for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	touch $@
 
-# Synthesis of the patched RTL, with 1.0's script and constraints
-ECO_NETLIST := $(ECO_BUILD)/synth/pimd.v
+# ---------------------------------------------------------------------------
+# Layout of 1.1
+# ---------------------------------------------------------------------------
 
-.PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_SRC)/.patched $(SDC) tools/synth.tcl tools/tools.mk
-	mkdir -p $(@D)
-	$(SYNTHESIZE) $(@D) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
-
-# Registers that the change touches
-# Both RTL versions are elaborated to generic gates without optimization, so
-# that logic the change leaves alone comes out the same in both.
-YOSYS ?= yosys
-ECO_COMPARE := $(ECO_BUILD)/compare
-ECO_LIBERTY := $(filter %.lib,$(SLOW_LIB_FILES))
-ECO_ELABORATE = $(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
-                read_slang --ignore-assertions -top pimd $(1); hierarchy -top pimd; proc; flatten; \
-                memory_map; techmap; opt_expr; write_json $(2)
-
-$(ECO_COMPARE)/release_1_0.json: $(RTL)
-	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/release_1_0.log -p '$(call ECO_ELABORATE,$(RTL),$@)'
-
-$(ECO_COMPARE)/release_1_1.json: $(ECO_SRC)/.patched
-	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/release_1_1.log -p '$(call ECO_ELABORATE,$(ECO_RTL),$@)'
-
-$(ECO_COMPARE)/changed.txt: $(ECO_COMPARE)/release_1_0.json $(ECO_COMPARE)/release_1_1.json eco/changed_registers.py
-	python3 eco/changed_registers.py $(filter %.json,$^) --output $@
-
-# The patch: changed registers' cones from the new netlist
-ECO_PATCH := $(ECO_BUILD)/patch/patch.tcl
-$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(ECO_COMPARE)/changed.txt $(RESULTS)/6_final.def eco/cones.py
-	mkdir -p $(@D)
-	python3 eco/cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_COMPARE)/changed.txt \
-	    --def $(RESULTS)/6_final.def --liberty $(ECO_LIBERTY) --patch $@ --report $(@D)/report.txt
-
-# The ECO on the routed 1.0 database
-# Its result stands in a flow folder of its own as the fill stage, from which
-# the layout flow's final report and GDS steps run as for 1.0.
-ECO_WORK := $(ECO_BUILD)/flow
+# 1.0's flow on the 1.1 sources in a folder of its own, by a second make with
+# 1.1's folder, sources and settings (eco/config.mk: 1.0's, with 1.0's placed
+# pins, so the die, pins and abstract stay 1.0's).
+ECO_WORK := $(ECO_BUILD)/layout
 ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/pimd/base
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) \
-           PIMD_NETLIST=$(CURDIR)/$(ECO_NETLIST)
+ECO_NETLIST := $(ECO_WORK)/synth/pimd.v
+ECO_LAYOUT_SETTINGS = FLOW_BUILD=$(ECO_WORK) FLOW_RTL="$(ECO_RTL)" FLOW_DESIGN_CONFIG=eco/config.mk \
+                      FLOW_PIN_PLACEMENT=$(CURDIR)/$(RESULTS)/3_2_place_iop.tcl
 
-.PHONY: eco-patch eco-layout eco-final eco-gds
-eco-patch: $(ECO_PATCH)
+.PHONY: eco-synth eco-layout eco-flow-ci eco-early
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth $(ECO_LAYOUT_SETTINGS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH) eco/eco.tcl
-	mkdir -p $(@D) $(ECO_WORK)/reports $(ECO_WORK)/logs
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_START_DB=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc ECO_PATCH=$(ECO_PATCH) \
-	    ECO_FLOW_DIR=flow ECO_OUT_DIR=$(ECO_WORK)/reports ECO_OUT_DB=$@ \
-	    $(LAYOUT) eco/eco.tcl > $(ECO_WORK)/logs/eco.log 2>&1 || { tail -n 30 $(ECO_WORK)/logs/eco.log; exit 1; }
-	grep '^ECO:' $(ECO_WORK)/logs/eco.log
+# The pins come from 1.0's placement.
+eco-layout: eco-src $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory gds $(ECO_LAYOUT_SETTINGS)
 
-eco-final: $(ECO_RESULTS)/6_final.odb
+# CI: 1.1 through placement with its placed timing and the floorplan check,
+# and sign-off's early checks on the placed DEF
+eco-flow-ci: eco-src $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory place report-place check-floorplan $(ECO_LAYOUT_SETTINGS)
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+eco-early: eco-src $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/3_place.def $(ECO_LAYOUT_SETTINGS)
+	signoff run signoff/pimd_eco.toml --early $(ECO_RESULTS)/3_place.def --out $(ECO_WORK)/early
 
-eco-gds: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) do-gds
-
-eco-layout: eco-gds
-
-# Own checks on the ECO database
-# The same checks as on 1.0, on the ECO's netlist, chains and patched RTL. The
+# Own checks on the 1.1 layout
+# The same checks as on 1.0, on 1.1's netlist, chains and patched RTL. The
 # proof starts both designs from both resets, because the second flops of the
 # reset-state synchronizers have no reset of their own.
 ECO_CHECKS := build/checks/eco
 ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
-                     CHECKS_STITCH_REPORT=$(ECO_WORK)/reports/scan_chains.txt \
+                     CHECKS_STITCH_REPORT=$(ECO_WORK)/reports/ihp-sg13g2/pimd/base/scan_chains.txt \
                      CHECKS_SYNTH_NETLIST=$(ECO_NETLIST) CHECKS_RTL="$(ECO_RTL)" \
                      EQUIVALENCE_DIR=$(ECO_CHECKS)/equivalence DESIGN_JSON=eco/design.json \
                      FOUR_STATE_TB=$(CURDIR)/$(ECO_SRC)/tests/four_state/four_state_tb.sv \
                      EQUIVALENCE_RESET="presetn=0 rst_core_n=0"
 
-.PHONY: eco-checks eco-check-floorplan eco-check-except
-eco-checks: eco-layout eco-check-except
+.PHONY: eco-checks eco-check-floorplan
+eco-checks: eco-layout
 	DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
 
-# The sign-off configuration's frozen exceptions are the ECO's own record.
-eco-check-except: $(ECO_RESULTS)/6_1_fill.odb
-	python3 -c 'import sys, tomllib; listed = tomllib.load(open("signoff/pimd_eco.toml", "rb"))["frozen"]["except"]; \
-	    made = open("$(ECO_WORK)/reports/frozen_except.txt").read().split(); \
-	    sys.exit(0 if listed == made else "frozen exceptions in signoff/pimd_eco.toml differ from the ECO record: " \
-	    + " ".join(sorted(set(listed) ^ set(made))[:10]))'
-	@echo "frozen exceptions match the ECO record"
-
-# The floorplan check reads placement, so it gets the routed database's DEF
-# without signal wires, as 1.0's check reads the placed stage.
-eco-check-floorplan: $(ECO_RESULTS)/6_placed.def
-	PLACED_DEF=$< LEF_FILES="$(LEFS)" $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
-
-$(ECO_RESULTS)/6_placed.def: $(ECO_RESULTS)/6_final.odb eco/write_placed_def.tcl
-	STAGE_DB=$< STAGE_DEF=$@ $(LAYOUT) eco/write_placed_def.tcl > $(ECO_WORK)/logs/6_placed.log 2>&1 \
-	    || { tail -n 20 $(ECO_WORK)/logs/6_placed.log; exit 1; }
+eco-check-floorplan: eco-layout
+	$(MAKE) --no-print-directory check-floorplan $(ECO_LAYOUT_SETTINGS)
 
 # Hand-off views of release 1.1
-# The same views as 1.0's, from the ECO's routed database, built by a second
-# make of the views with the ECO's folders.
+# The same views as 1.0's, from 1.1's routed database, built by a second make
+# of the views with 1.1's folders.
 ECO_VIEWS := build/views_1_1
 ECO_VIEWS_SETTINGS = VIEWS=$(ECO_VIEWS) VIEWS_STAGE=$(CURDIR)/$(ECO_RESULTS)/6_final ECO_VIEWS_ONLY=1 GRADE_VIEWS_ONLY=1
 
@@ -146,11 +91,6 @@ eco-check-views: eco-views
 check-abstract:
 	python3 scripts/check_abstract.py $(VIEWS)/pimd.lef $(ECO_VIEWS)/pimd.lef
 
-# Picture of the 1.1 layout, with the ECO's new cells marked
-eco-image: $(ECO_WORK)/pimd.png
-
-$(ECO_WORK)/pimd.png: $(ECO_RESULTS)/6_final.odb flow/image.py
-	sed -n '/^added:/,/^removed:/p' $(ECO_WORK)/reports/eco_cells.txt | awk 'NF == 2 {print $$1}' \
-	    > $(ECO_WORK)/reports/eco_cell_names.txt
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LEF_FILES="$(LEFS)" IMAGE=$@ \
-	    IMAGE_MARKED=$(ECO_WORK)/reports/eco_cell_names.txt $(KLAYOUT) -z -nc -rx -r flow/image.py
+# Picture of the 1.1 layout
+eco-image: eco-layout
+	$(MAKE) --no-print-directory image $(ECO_LAYOUT_SETTINGS)

@@ -551,54 +551,49 @@ foreach inst $added {
     }
     [$inst findITerm SCE] connect $best
 
-    # Chain position, in the shortest chain that has two neighbouring flops of
-    # the flop's clock
+    # Chain position, in the shortest chain
+    set shortest 0
+    dict for {chain length} $chain_length {
+        if {$length < [dict get $chain_length $shortest]} {
+            set shortest $chain
+        }
+    }
     set domain [clock_port [$inst findITerm CLK]]
     set choice {}
-    set chains {}
-    dict for {chain length} $chain_length {
-        lappend chains [list $chain $length]
-    }
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $chains]] {
-        set shortest [lindex $entry 0]
-        set choice_distance 0
-        foreach other [$block getInsts] {
-            if {$other eq $inst || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
-                continue
-            }
-            if {[string match *sync* [$other getName]] || [lsearch -exact $added $other] >= 0} {
-                continue
-            }
-            if {![dict exists $chain_of $other] || [dict get $chain_of $other] != $shortest} {
-                continue
-            }
-            lassign [$other getLocation] ox oy
-            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {[llength $choice] && $distance >= $choice_distance} {
-                continue
-            }
-            set next {}
-            foreach load [[[$other findITerm Q] getNet] getITerms] {
-                if {[[$load getMTerm] getName] eq "SCD"} {
-                    lappend next [$load getInst]
-                }
-            }
-            if {[llength $next] != 1} {
-                continue
-            }
-            set follower [lindex $next 0]
-            if {[string match *sync* [$follower getName]] || [lsearch -exact $added $follower] >= 0} {
-                continue
-            }
-            if {[clock_port [$other findITerm CLK]] ne $domain || [clock_port [$follower findITerm CLK]] ne $domain} {
-                continue
-            }
-            set choice [list $other $follower]
-            set choice_distance $distance
+    set choice_distance 0
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
+            continue
         }
-        if {[llength $choice]} {
-            break
+        if {[string match *sync* [$other getName]] || [lsearch -exact $added $other] >= 0} {
+            continue
         }
+        if {![dict exists $chain_of $other] || [dict get $chain_of $other] != $shortest} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {[llength $choice] && $distance >= $choice_distance} {
+            continue
+        }
+        set next {}
+        foreach load [[[$other findITerm Q] getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "SCD"} {
+                lappend next [$load getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            continue
+        }
+        set follower [lindex $next 0]
+        if {[string match *sync* [$follower getName]] || [lsearch -exact $added $follower] >= 0} {
+            continue
+        }
+        if {[clock_port [$other findITerm CLK]] ne $domain || [clock_port [$follower findITerm CLK]] ne $domain} {
+            continue
+        }
+        set choice [list $other $follower]
+        set choice_distance $distance
     }
     if {![llength $choice]} {
         error "no chain position for [$inst getName]"

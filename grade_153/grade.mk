@@ -62,10 +62,15 @@ grade-test: grade-src
 GRADE_WORK := $(GRADE_BUILD)/flow
 GRADE_RESULTS := $(GRADE_WORK)/results/ihp-sg13g2/pimd/base
 GRADE_PINS := $(RESULTS)/3_2_place_iop.tcl
+# A release laid out with the grade's flow may give settings of its own
+# (GRADE_DESIGN_CONFIG, which includes the grade's) and hooks of its own
+# placement (GRADE_PLACE_HOOKS).
+GRADE_DESIGN_CONFIG ?= grade_153/config.mk
+GRADE_PLACE_HOOKS ?=
 GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(CURDIR)/grade_153/config.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK) \
+             DESIGN_CONFIG=$(CURDIR)/$(GRADE_DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(GRADE_WORK) \
              PIMD_NETLIST=$(CURDIR)/$(GRADE_NETLIST) PIMD_PIN_PLACEMENT=$(CURDIR)/$(GRADE_PINS)
-GRADE_CONFIG := grade_153/config.mk flow/config.mk
+GRADE_CONFIG := $(sort $(GRADE_DESIGN_CONFIG) grade_153/config.mk flow/config.mk)
 
 .PHONY: grade-floorplan grade-place grade-cts grade-global-route grade-route grade-final \
         grade-layout grade-report-place grade-report-timing grade-check-floorplan grade-early
@@ -81,7 +86,8 @@ $(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIP
 # The pins come from 1.0's placement.
 grade-place: $(GRADE_RESULTS)/2_floorplan.def $(GRADE_RESULTS)/3_place.def
 
-$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) grade_153/pins.tcl $(GRADE_PINS)
+$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) grade_153/pins.tcl $(GRADE_PINS) \
+        $(GRADE_PLACE_HOOKS)
 	$(GRADE_ORFS) do-place
 
 grade-cts: grade-place $(GRADE_RESULTS)/4_cts.def
@@ -157,7 +163,7 @@ CLOSURE_SETUP_MARGIN ?= 0.05
 CLOSURE_HOLD_MARGIN ?= 0.02
 CLOSURE_TRIM_MARGIN ?= 0.03
 CLOSURE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(CURDIR)/grade_153/config.mk WORK_HOME=$(CURDIR)/$(CLOSURE_WORK) \
+               DESIGN_CONFIG=$(CURDIR)/$(GRADE_DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(CLOSURE_WORK) \
                PIMD_NETLIST=$(CURDIR)/$(GRADE_NETLIST) PIMD_PIN_PLACEMENT=$(CURDIR)/$(GRADE_PINS)
 CLOSURE_CAP_SCALE_slow := 1.12
 CLOSURE_CAP_SCALE_fast := 0.88

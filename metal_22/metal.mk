@@ -34,10 +34,13 @@ METAL_GROUPS := 63
 # closed layout has signed off nothing yet, so an endpoint may lose more where
 # its setup and hold slack stay at 0.5 ns or above, far from any repair margin.
 METAL_SLACK_FLOOR := 0.5
-# The 2.2 layout's capture logic reaches out of the capture strip, as 2.3's
-# does, so the grid covers those cells first (make metal-checks failed on
-# 1,741 cells up to 345.6 um from a group without it).
+# As on 2.3, the placer pulled capture port registers far from their pins, so
+# the capture strip spread to 294 um and the spare check found 1,741 cells up
+# to 345.6 um from a group. The registers go back beside their pins after
+# global placement (metal_22/config.mk), and the grid covers the cells outside
+# the strip first.
 METAL_SETTINGS = GRADE_BUILD=$(METAL_BUILD)/grade GRADE_PATCHES="$(METAL_PATCHES)" SPARE_SLACK_FLOOR=$(METAL_SLACK_FLOOR) \
+                 GRADE_DESIGN_CONFIG=metal_22/config.mk GRADE_PLACE_HOOKS=power_23/capture_registers.tcl \
                  SPARE_COVER_OUTSIDE_STRIP=1 \
                  GRADE_CHECKS=build/checks/metal_22_grade GRADE_VIEWS=build/views_2_2_grade \
                  SPARE_BUILD=$(METAL_BUILD)/spare SPARE_CHECKS=build/checks/metal_22 SPARE_VIEWS=build/views_2_2 \

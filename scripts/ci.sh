@@ -29,6 +29,7 @@ step guard-benches  make guard-test
 step engine-bench   make core-test
 step signoff-bench  make bench-signoff
 step eco-bench      make eco-bench-signoff
+step eco-flow       make eco-flow-ci eco-early
 step whitebox       make check-whitebox
 step flow           make flow-ci
 step own-checks     make checks

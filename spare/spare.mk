@@ -11,7 +11,7 @@ SPARE_TIE_LAYERS ?= Metal2-Metal3
 SPARE_WIRE_COST_UM ?= 1.0
 SPARE_TIE_NETS := spare_g[0-9]+_(low|high)_[0-9]+
 SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(CURDIR)/grade_153/config.mk WORK_HOME=$(CURDIR)/$(SPARE_WORK) \
+             DESIGN_CONFIG=$(CURDIR)/$(GRADE_DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(SPARE_WORK) \
              PIMD_NETLIST=$(CURDIR)/$(GRADE_NETLIST) PIMD_PIN_PLACEMENT=$(CURDIR)/$(GRADE_PINS)
 
 # Groups placed, tied and routed, in two rounds
