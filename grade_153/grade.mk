@@ -66,6 +66,7 @@ GRADE_PINS := $(RESULTS)/3_2_place_iop.tcl
 # (GRADE_DESIGN_CONFIG, which includes the grade's) and hooks of its own
 # placement (GRADE_PLACE_HOOKS).
 GRADE_DESIGN_CONFIG ?= grade_153/config.mk
+GRADE_DESIGN_JSON ?= grade_153/design.json
 GRADE_PLACE_HOOKS ?=
 GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/$(GRADE_DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(GRADE_WORK) \
@@ -221,7 +222,7 @@ GRADE_CHECKS := build/checks/grade_153
 GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(CLOSURE_RESULTS)/6_final.odb \
                        CHECKS_STITCH_REPORT=$(GRADE_WORK)/reports/ihp-sg13g2/pimd/base/scan_chains.txt \
                        CHECKS_SYNTH_NETLIST=$(GRADE_NETLIST) CHECKS_RTL="$(GRADE_RTL)" \
-                       EQUIVALENCE_DIR=$(GRADE_CHECKS)/equivalence DESIGN_JSON=grade_153/design.json \
+                       EQUIVALENCE_DIR=$(GRADE_CHECKS)/equivalence DESIGN_JSON=$(GRADE_DESIGN_JSON) \
                        FOUR_STATE_TB=$(CURDIR)/$(GRADE_SRC)/tests/four_state/four_state_tb.sv
 
 .PHONY: grade-checks grade-views grade-check-views grade-check-abstract grade-image
@@ -229,7 +230,7 @@ GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) CHECKS_PLACED_DB=$(CURDIR)/$(C
 # Four-state reset (RTL, synthesis, routed), scan shift, the candidate file's
 # ports at 6.510 ns and equivalence of the routed netlist with the grade's RTL
 grade-checks: grade-layout
-	PIMD_CORE_PERIOD=6.510 DESIGN_JSON=grade_153/design.json $(MAKE) --no-print-directory checks \
+	PIMD_CORE_PERIOD=6.510 DESIGN_JSON=$(GRADE_DESIGN_JSON) $(MAKE) --no-print-directory checks \
 	    $(GRADE_CHECK_SETTINGS)
 
 # Hand-off views of release 2.0, built by a second make of the views with the

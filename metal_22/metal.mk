@@ -45,7 +45,7 @@ METAL_SETTINGS = GRADE_BUILD=$(METAL_BUILD)/grade GRADE_PATCHES="$(METAL_PATCHES
                  GRADE_CHECKS=build/checks/metal_22_grade GRADE_VIEWS=build/views_2_2_grade \
                  SPARE_BUILD=$(METAL_BUILD)/spare SPARE_CHECKS=build/checks/metal_22 SPARE_VIEWS=build/views_2_2 \
                  SPARE_GROUPS=$(METAL_GROUPS) SPARE_TOML=signoff/pimd_metal.toml GRADE_TOML=signoff/pimd_metal.toml \
-                 SPARE_MAP_INVERTER_PAIRS=1 EQUIVALENCE_RESET="presetn=0 rst_core_n=0" DESIGN_JSON=metal_22/design.json
+                 SPARE_MAP_INVERTER_PAIRS=1 EQUIVALENCE_RESET="presetn=0 rst_core_n=0" GRADE_DESIGN_JSON=metal_22/design.json
 METAL_NETLIST := $(METAL_BUILD)/grade/synth/pimd.v
 METAL_RESULTS := $(METAL_BUILD)/spare/flow/results/ihp-sg13g2/pimd/base
 METAL_VIEWS := build/views_2_2

@@ -190,7 +190,7 @@ $(SPARE_RESULTS)/6_placed.def: $(SPARE_RESULTS)/6_final.odb eco/write_placed_def
 SPARE_CHECKS := build/checks/spare_21
 .PHONY: spare-checks spare-report-paths
 spare-checks: spare-layout
-	PIMD_CORE_PERIOD=6.510 DESIGN_JSON=grade_153/design.json $(MAKE) --no-print-directory checks \
+	PIMD_CORE_PERIOD=6.510 DESIGN_JSON=$(GRADE_DESIGN_JSON) $(MAKE) --no-print-directory checks \
 	    $(GRADE_CHECK_SETTINGS) CHECKS_DIR=$(SPARE_CHECKS) EQUIVALENCE_DIR=$(SPARE_CHECKS)/equivalence \
 	    CHECKS_PLACED_DB=$(CURDIR)/$(SPARE_RESULTS)/6_final.odb
 
