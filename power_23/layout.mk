@@ -15,6 +15,7 @@ $(POWER_NETLIST): $(POWER_SRC)/.patched $(SDC) tools/synth.tcl tools/tools.mk
 # Every clock gate of the RTL must come through synthesis under its own name.
 # The RTL's gates are listed from a plain elaboration, with the kit's cells as
 # black boxes.
+YOSYS ?= yosys
 $(POWER_GATES): $(POWER_NETLIST) $(POWER_SRC)/.patched
 	$(YOSYS) -q -p "read_liberty -lib $(filter %_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)); \
 	    read_slang --top pimd --ignore-assertions $(POWER_RTL); hierarchy -top pimd; flatten; \
