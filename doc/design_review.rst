@@ -8,8 +8,9 @@ concrete case (DR rows from the first review, R2 rows from the second, F rows
 from the layout flow, C rows from reading the first signed-off layout, V
 from the hand-off views, G from the review of the 153.6 MHz grade's plan and
 S from the review of the spare cells of release 2.1, M from that of the
-metal-only change of 2.2 and P from that of the low-power respin of 2.3),
-with the fix and what covers it. No requirement was eased.
+metal-only change of 2.2, P from that of the low-power respin of 2.3 and H
+from faults found in handed-off releases), with the fix and what covers it. No
+requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +524,7 @@ with the fix and what covers it. No requirement was eased.
      - assertions and mutants done: all 87 new gates have their assertions,
        the 2.3 gap, grade and bench runs pass with them live, and the 47 rows
        of make power-mutants each fail on their own assertion (runs W3 and L4
-       in the Release 2.3 power runs); the proof against 2.2's RTL stays open,
+       in the Release 2.3 power runs, and L10 on the rebased RTL); the proof against 2.2's RTL stays open,
        inconclusive after three attempts (EQ1 to EQ3), and is listed in
        signoff/pending
    * - P-2
@@ -543,7 +544,7 @@ with the fix and what covers it. No requirement was eased.
      - done: the check holds 1.0 to 2.2 (four gates each) and the routed 2.3
        layout (91 gates, all on scan_en), and fails on the fault; the scan
        shift simulation passes through the four chains of the routed 2.3
-       netlist (run L4)
+       netlist (runs L4 and L10)
    * - P-3
      - The plan kept the capture registers on a late clock, but 2.0 as built
        clocks them at the registers' mean (capture clock offset 0), because
@@ -555,7 +556,7 @@ with the fix and what covers it. No requirement was eased.
      - sign-off timing of pimd_power (capture inputs, setup slow and hold
        fast)
      - done: the text is corrected, and sign-off timing of pimd_power meets
-       the capture budgets (run S19)
+       the capture budgets (runs S19 and S24)
    * - P-4
      - A read enable "delayed to the data's cycle" reads as cycle t+2, which
        opens the read register's gate a cycle late, so the feeder, which takes
@@ -569,3 +570,27 @@ with the fix and what covers it. No requirement was eased.
      - runs done: the bench runs pass with the assertions live and both
        mutated read enables fire them (W2, W3); the proof against 2.2's RTL
        is inconclusive (EQ1 to EQ3) and stays open
+   * - H-1
+     - The reset-state flags fell with the other domain's reset at any point of
+       the receiving cycle and entered several flops that decide on one edge.
+       presetn falling in the window of the clk_core edge at which CORE_BUSY
+       takes the core's answer can leave acknowledge_q at 1 with the core side
+       idle, and every later core access then stalls until a core reset. A
+       split in the sequencer's guard lands in a state whose unit never
+       started, and one in the pclk guard ends a read without PSLVERR and with
+       some data bits cleared. Zero-delay simulation gives every flop the same
+       value.
+     - high
+     - The flags come from reset-state synchronizers whose second flop samples
+       the first at a clock edge, and the core-side and sequencer guards wait
+       one cycle more for them. The pclk guard's last cycle takes an
+       unregistered copy of the core reset state into the PSLVERR flop alone,
+       and MEM_ADDR steps a cycle later from PSLVERR. Mended in 1.1, 2.2 and
+       2.3; 1.0, 2.0 and 2.1 keep the fault.
+     - the reset guard benches (two lockstep copies split at every edge of a
+       core transfer and of a command, every subset of the differing bits
+       mixed); the locked bench's core_reset, pclk_reset and test_mode runs;
+       the sign-off crossing check with the narrowed reset entry
+     - done: the benches fail on the RTL as it was (750 of 2,368 and 306 of
+       750 runs) and pass on 1.1, 2.2 and 2.3 (1,066 and 396 runs, make
+       guard-test); the locked bench passes on all three

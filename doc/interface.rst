@@ -552,8 +552,10 @@ Reset of one domain
        keep their contents and can be read in IDLE, but RERUN is refused until a
        new capture completes. The register file keeps its contents. While the
        core is in reset, and for two pclk cycles after rst_core_n rises, every
-       access to a core address completes at once with PSLVERR and no effect.
-       Local registers work throughout.
+       access to a core address completes with PSLVERR and no effect. It
+       completes at once if its setup phase ends at the second pclk edge after
+       rst_core_n falls or later, and after one or two wait states if it ends
+       at the first. Local registers work throughout.
    * - presetn alone
      - The register file returns to its reset values and a pending request is
        dropped. apb_pready is low while presetn is low and until the pclk reset
@@ -619,10 +621,12 @@ requests can meet on one address or resource.
        complete in DONE.
    * - core addresses
      - APB access during a core reset
-     - PSLVERR at once, no effect, as listed under Reset of one domain.
+     - PSLVERR and no effect, at once or after one or two wait states, as listed
+       under Reset of one domain.
    * - core addresses
      - core reset while a transfer waits
-     - The transfer completes with PSLVERR. A command that the core had already
+     - The transfer completes with PSLVERR if rst_core_n falls before the pclk
+       edge that raises apb_pready. A command that the core had already
        accepted was carried out before the reset, and the reset then returns
        the core to IDLE.
    * - core addresses
@@ -1205,12 +1209,19 @@ Release 1.1 differs from release 1.0 in these points only:
    * - ID
      - 0x504901NN
      - 0x504902NN
+   * - reset-state flags
+     - fall at once with the other domain's reset
+     - fall at a clock edge of the receiving domain (Pterosaur-PIMD
+       specification, The reset guard), so a core access whose setup phase
+       ends at the first pclk edge after rst_core_n falls gets PSLVERR after
+       one or two wait states, and a core transfer may take one pclk cycle
+       more
 
 With DONE_ENABLE at its reset value of 1, software written for 1.0 sees no
-difference but the ID. The ports, the pins and their order, the outline, the
-supply straps and keep-outs, and the abstract are those of 1.0, and every 1.0
-cell keeps its place. The hand-off views of 1.1 are built by ``make views``
-beside those of 1.0 and have the same names.
+difference but the ID and the timing of core transfers. The ports, the pins and
+their order, the outline, the supply straps and keep-outs, and the abstract are
+those of 1.0. The hand-off views of 1.1 are built by ``make views`` beside those
+of 1.0 and have the same names.
 
 Release 2.0
 ===========
@@ -1218,7 +1229,9 @@ Release 2.0
 Release 2.0 is the 153.6 MHz grade of release 1.1 for radios that sample at
 153.6 MHz. Software and the front end see the same ports, registers, ID
 (0x504902NN), results and order of events as in 1.1, and the chip sees 1.0's
-die, pins and abstract. It differs from 1.1 in these points only:
+die, pins and abstract. Its reset-state flags fall at once, as in 1.0 (the
+release notes of 2.0, known limitations). It differs from 1.1 in these points
+only:
 
 .. list-table::
    :header-rows: 1
@@ -1482,9 +1495,9 @@ Everything else in the integration notes of 2.0 holds for 2.1.
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with two changes to its function, made in the metal
-and via layers alone, so that 2.2 parts are built from 2.1's base-layer masks.
-Everything in this document not named below holds for 2.2 as for 2.1.
+Release 2.2 is release 2.1 with three changes to its function, laid out again
+from its sources as 2.1 was, with spare groups of its own. Everything in this
+document not named below holds for 2.2 as for 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -1499,6 +1512,9 @@ Everything in this document not named below holds for 2.2 as for 2.1.
    * - STATUS[7]
      - reserved, reads 0
      - capture gap
+   * - reset-state flags
+     - 1.0's, falling at once
+     - 1.1's, falling at a clock edge of the receiving domain
    * - everything else
      - 2.0's
      - 2.1's
@@ -1614,12 +1630,10 @@ Integration notes of 2.2
 ------------------------
 
 The die, pins, supply straps, keep-outs, layers and abstract are 2.1's, so 2.2
-drops into 2.1's place with no change to the chip (make metal-check-abstract,
-and sign-off's frozen check of ports, pins, pin order, outline, base layers,
-placement and the clock tree against the routed 2.1 layout). Every base layer
-of the 2.2 GDS, and TopVia1 and TopMetal1, equal 2.1's. Port timing is 2.1's
-within 10 ps. The hand-off views of 2.2 are 2.1's set, in build/views_2_2, with
-the spare map of the groups and cells that are left.
+drops into 2.1's place with no change to the chip (make metal-check-abstract).
+Its cells are placed and routed anew, so its masks are its own and its port
+timing is that of its own timing models. The hand-off views of 2.2 are 2.1's
+set, in build/views_2_2, with the spare map of its own 63 groups.
 
 Software that must run on every part reads the ID first. On 2.2, STATUS[7]
 after DONE tells whether the capture behind the results was contiguous. A
@@ -1646,8 +1660,8 @@ hand-off views.
      - 0x504913NN
      - 0x504914NN (revision 4)
    * - power on the workload, typical corner
-     - 50.4 mW
-     - 16.9 mW (goal: at most 35.0 mW; run S19)
+     - 50.9 mW
+     - 16.6 mW (goal: at most 35.0 mW; run S24)
    * - everything else
      - 2.1's
      - 2.2's

@@ -356,7 +356,7 @@ request crossing, one access at a time.
 For a core access the pclk side holds the address, write data, write flag and
 MEM_ADDR in registers and raises a request, which passes ``pimd_sync2`` into
 clk_core. The core samples the held data when the synchronized request arrives,
-applies the reset guard and handles the access within eight clk_core cycles. Its
+applies the reset guard and handles the access within ten clk_core cycles. Its
 answer (read data and an error flag) is held in clk_core registers, and an
 acknowledge passes ``pimd_sync2`` back into pclk, where the pclk side samples the
 answer, applies its own reset guard and completes the transfer. The held data is
@@ -802,12 +802,30 @@ Each reset is asserted asynchronously and released through a two-flop
 defined value, except pure data (the SRAM read registers and the lane products),
 and no control output is unknown after reset.
 
-Each domain also sees the other's reset through a reset-state synchronizer:
+Each domain also sees the other's reset through a reset-state synchronizer, a
+``pimd_reset_sync`` with SYNC_ASSERT set, in which only the first flop clears
+at once and the second takes it at the next clock edge:
 
-* ``pclk_domain_ready`` is ``pimd_reset_sync`` on clk_core fed by presetn. It
-  falls at once with presetn and rises two clk_core edges after presetn rises.
-* ``core_domain_ready`` is ``pimd_reset_sync`` on pclk fed by rst_core_n. It
-  falls at once with rst_core_n and rises two pclk edges after rst_core_n rises.
+* ``pclk_domain_ready`` is on clk_core and fed by presetn. It falls at the first
+  clk_core edge after presetn falls (the second, if presetn falls inside that
+  edge's setup and hold window) and rises two clk_core edges after presetn rises.
+* ``core_domain_ready`` is on pclk and fed by rst_core_n, with the same timing
+  in pclk edges.
+
+Several flops of the receiving domain decide on a flag in the same cycle, so
+the flag must change only at that domain's clock edges. A flag that fell
+between edges could reach some of those flops before the edge and others after
+it, and leave the crossing in a state that no sequence of events gives (an
+acknowledge raised with the core side idle, say, which stalls every later core
+access). Releases 1.0, 2.0 and 2.1 take the flags from the plain synchronizer,
+which falls at once, and have that fault (Pterosaur-PIMD release notes, known
+limitations).
+
+The pclk side also keeps ``core_domain_ready_async``, a plain
+``pimd_reset_sync`` on pclk fed by rst_core_n, which falls at once. Only the
+flop of apb_pslverr takes it, in the last cycle of the pclk guard, so that a
+core reset asserted up to the edge that raises apb_pready still ends the
+transfer with PSLVERR.
 
 A reset of one domain alone leaves the other running. The core keeps a running
 measurement going through a pclk reset, because it works from its own copy of the
@@ -822,14 +840,22 @@ The reset guard
 A reset can arrive while the other domain samples crossing data, for example
 presetn falling just as the core copies the settings, or rst_core_n clearing the
 candidate snapshot as the pclk side samples it. So, after sampling crossed data,
-the receiving side waits two more of its own cycles before it acts. By then the
-reset-state synchronizer shows any reset of the sender that was asserted at the
-sampling edge. The receiver acts only if it still shows no reset:
+the receiving side waits before it acts, until its reset-state synchronizer
+shows any reset of the sender that was asserted at the sampling edge. The reset
+pins reach the synchronizers within one clk_core period (the constraints bound
+that travel), so a reset asserted at the sampling edge has cleared the first
+flop before the next edge, and the flag is low one edge later. The receiver
+acts only if it still shows no reset:
 
-* The core starts the command (and keeps the settings copy) only if
-  ``pclk_domain_ready`` stayed high. Otherwise the command is dropped.
-* The pclk side raises apb_pready with the core's answer only if
-  ``core_domain_ready`` stayed high. Otherwise it returns PSLVERR.
+* The core waits three more clk_core cycles after it samples a request's held
+  data, and the sequencer three more after it copies the settings with a
+  command. The core issues the request, and the sequencer starts the command
+  and keeps the settings copy, only if ``pclk_domain_ready`` stayed high in
+  all four cycles. Otherwise the request or command is dropped.
+* The pclk side waits two more pclk cycles after it samples the core's answer.
+  It raises apb_pready with the answer only if ``core_domain_ready`` stayed
+  high and ``core_domain_ready_async`` is high at that last edge. Otherwise it
+  returns PSLVERR.
 
 The candidate snapshot
 ----------------------
@@ -1255,46 +1281,37 @@ Release 1.1
 
 Release 1.0 was signed off from the frozen RTL and handed to chip integration.
 Release 1.1 adds the interrupt enable and ID version 2 that integration asked
-for, as given in Pterosaur-PIMD interface, section Changes from 1.0. It is made
-as an ECO on the routed 1.0 database, so the ports, pins, outline and every
-placed 1.0 cell stay where they are, and the chip's floorplan and the 1.0
-abstract need no change.
+for, as given in Pterosaur-PIMD interface, section Changes from 1.0, and takes
+the reset-state flags and guards of section The reset guard, where 1.0 takes
+the flags as they fall. It is laid out with 1.0's flow, settings and
+constraints, and its pins take their placed locations from 1.0's layout, so
+the ports, pins, outline and abstract are 1.0's and the chip's floorplan needs
+no change.
 
 The sources of 1.0 are not edited. The RTL change, the testbench change and the
 four-state check's change are patches in eco/, which make applies to a copy of
 the sources in build/eco/src. ``make layout`` still rebuilds the 1.0 database,
 and signoff/pimd.toml still signs it off, while signoff/pimd_eco.toml signs off
-1.1 with the same locked limits.
+1.1 with the same locked limits. ``make eco-layout`` runs 1.0's flow rules in
+a second make with 1.1's folder (build/eco/layout), sources and settings
+(eco/config.mk).
 
 The RTL change keeps every 1.0 register that it can. The pending bit stays in the
 sequencer's flop ``irq_done`` with its 1.0 logic, and the sequencer gives its
 next value to the core. The core gets three new flops: DONE_ENABLE, the port's
 irq_done and the read select of IRQ_ENABLE. The APB block forwards 0x018 to the
-core, and its ID reads version 2.
+core, and its ID reads version 2. The reset guard's change (eco/reset_guard.patch)
+gives the two reset-state synchronizers SYNC_ASSERT, adds the pclk side's
+unregistered copy of the core reset state, and lengthens the core-side and
+sequencer guards by a cycle, with a flop for each guard's last cycle, a fourth
+stage in the core's response pipeline and a flop for the MEM_ADDR step.
 
-The ECO runs in four steps:
-
-1. Both RTL versions are elaborated to generic gates without optimization, and
-   every register whose next state differs in structure is listed
-   (eco/changed_registers.py). The change touches 38 registers of the 1.0
-   netlist and the irq_done port, and adds three.
-2. The patched RTL is synthesized with 1.0's script and constraints. The new
-   netlist's fan-in cone of each listed register is copied back to nets the 1.0
-   database already has: register outputs, ports, macro pins, the next states
-   of unchanged registers and gates with the same structure (eco/cones.py).
-   Synthesis restructures logic far from the change, so the cones are cut at
-   these nets rather than compared gate by gate.
-3. A layout script on 1.0's final database (eco/eco.tcl) adds the cones, moves
-   the listed registers' D pins and the irq_done port's buffer to them, and
-   removes the gates that then drive nothing. New cells start at the centre of
-   the 1.0 cells they connect to and are legalized with every 1.0 cell locked.
-   Clock, reset and scan enable come from the nearest branch of their trees, and
-   a full clock leaf gets a twin buffer on the same parent net. Each new flop
-   joins the shortest scan chain. Repair touches only the new cells and nets,
-   and only the nets with a new or cut pin are routed again.
-4. The layout flow's final report and GDS steps run on the result, as for 1.0.
-
-runs/eco.rst gives the sizes, the derived targets and the results.
+1.1 was first made as an ECO on the routed 1.0 database. The guard's change
+needs 91 registers' next state and nine new flops, and an ECO of that size
+built by those scripts held the coarse pass open on the workload (the record
+The reset guard's flags), so 1.1 is laid out again. The ECO's rules
+(eco/eco_only.mk) and scripts are kept in the tree and ran at commit 63b4ff8;
+the build no longer uses them.
 
 Release 2.0: the 153.6 MHz grade
 ================================
@@ -1633,17 +1650,14 @@ to a session, as sign-off times them. Of 18,421 endpoints the worst loses
 IR drop and power change only by the spares' leakage.
 
 
-Release 2.2: a metal-only change on release 2.1
-===============================================
+Release 2.2: the capture gap, the grade ID and the reset guard
+==============================================================
 
-Release 2.2 is the first change made with 2.1's spare cells. It adds the
-capture-gap bit STATUS[7] and reads the grade and revision in the ID
-(Pterosaur-PIMD interface, section Release 2.2). Every 2.1 cell keeps its
-place, size and name, fill included, and the change rewires cells in Metal1 to
-Metal5 and Via1 to Via4 alone, so 2.2 parts are built from 2.1's base-layer
-masks. The RTL, bench and four-state changes are patches in eco/ beside 1.1's
-(rtl_2_2.patch, tb_2_2.patch, four_state_2_2.patch), applied after 2.0's to a
-copy in build/metal_22/src.
+Release 2.2 adds the capture-gap bit STATUS[7], reads the grade and revision
+in the ID (Pterosaur-PIMD interface, section Release 2.2) and takes 1.1's
+reset guard (section The reset guard). The RTL, bench and four-state changes
+are patches in eco/ (rtl_2_2.patch, reset_guard.patch, tb_2_2.patch,
+four_state_2_2.patch), applied after 2.0's to a copy in build/metal_22/src.
 
 The RTL change
 --------------
@@ -1662,225 +1676,23 @@ which kills the capture. The core reads the bit into STATUS[7] through its
 register word, and the APB block's ID word takes grade 1 and revision 3 where
 version 2 stood.
 
-The gate change
----------------
+Layout
+------
 
-The change is planned on 2.1's routed netlist by metal_22/plan_change.py. It
-finds each 2.1 net that it needs by function rather than by name: the netlist
-is simulated on 4,096 random vectors (APB addresses biased towards 0) and every
-net whose word equals the wanted function is a candidate. Synthesis has already
-built three of the terms, so the change needs few gates:
+The reset guard's change needs about 470 gates and nine flops in the APB
+block, the sequencer and the core's response pipeline (the size of the 1.1
+ECO's patch), far more than the spare groups near them hold, so 2.2 is laid
+out again from its sources the way 2.1 was made: the grade's flow
+and closure stage with 2.0's settings and 1.0's pins, then 2.1's spare stage,
+with the same plan, mix, pitch, reach and tie layers, on the closed layout
+(make metal-layout, which runs the grade's and the spare stage's rules with
+2.2's folders below build/metal_22). The stage gives 63 groups, as on 2.1.
+The spare map of the hand-off views lists them all.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 34 40
-
-   * - function
-     - 2.1 net
-     - use
-   * - !(capturing_q & !kill)
-     - the capture front's own _27390_
-     - the set term, with the registered valid
-   * - transfer_start
-     - net16390, a copy from repair
-     - ID read, with the decode below
-   * - ID address & !pwrite
-     - _18062_
-     - ID read
-   * - register_word_q[7], prdata[8], prdata[12] next state
-     - the registers' D nets
-     - ORed with the new terms
-
-The three register inputs take exactly the old function OR the new term, so
-each bit is proved on its own, with no reliance on one-hot answer selects:
-
-.. code-block:: text
-
-   register_word_q[7].D = old | (request_stage_q[1] & answer_status_q & gap_q)
-   apb_prdata[8].D      = old | (transfer_start & id_read)
-   apb_prdata[12].D     = old | (transfer_start & id_read)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - group
-     - cells
-     - logic
-   * - g15
-     - flop_0, inv_0, nor2_0, nor2_1, a21oi, buffer
-     - gap register; set = nor2(_27390_, bus_valid_q); kept = nor2(set, gap);
-       next = a21oi(arm_q, !arm_delayed_q, kept); the buffer drives gap to g29
-   * - g29
-     - nand2_0, inv_0, a21oi, inv_1
-     - read = request_stage_q[1] & answer_status_q; bit 7 = !(a21oi(read, gap,
-       old))
-   * - g55
-     - nand2_0, inv_0, inv_1, nand2_1, o21ai
-     - id_read_n = nand2(transfer_start, id_read) once; each bit =
-       nand2(!old, id_read_n), bit 8 on the o21ai with both A inputs joined
-
-That is one spare flop and 14 gates in three groups, two more gates than the
-plan's estimate of under a dozen. The ID read is decoded once in g55 rather
-than twice, because each branch into the APB block's crowded decode logic
-slows its neighbours (run M4), and the buffer drives the 887 um wire from the
-capture front to the core's read word. The planned netlist was proved equal to
-the patched RTL before any routing (make metal-prove-plan).
-
-Groups and taps
----------------
-
-The gap group must hang its flop on a clk_core net with a free load slot whose
-latency is near the registers' mean (1.826 ns slow, 0.702 ns fast), and that
-leads to no capture register, since the capture inputs hold only +0.024 ns at
-the fast corner. Of the groups near the capture front's registers, g15 has such
-a net: clknet_leaf_262_clk_core, a leaf with six loads, 57 ps early at the slow
-corner and 9 ps at the fast one. The nets one level up (g16, g04, g05) are
-0.26 to 0.29 ns early, which would cost the gap register's scan and STATUS
-paths that much hold. The STATUS and ID groups are the ones nearest their
-registers (g29, g55).
-
-Each tap is a net that gains a load, and the router lays its whole wire again,
-so its old wire leaves its neighbours as well as the new branch joining them.
-Of the copies of each function, the plan takes the one that meets 1.0 ns of
-setup and 0.05 ns of hold at both corners (on 2.1's extraction) and disturbs
-the least wire, its own plus the branch. That rule took answer_status_q (24 um
-of wire) over its repair copy net6543, whose 580 um ran beside
-source_word_q[14] and took 20 fF with it in run M1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 30 12 12 12
-
-   * - function
-     - net chosen
-     - loads
-     - wire moved, um
-     - setup slow, ns
-   * - core reset
-     - net13217
-     - 1
-     - 88
-     - 3.125
-   * - scan enable
-     - net15664
-     - 7
-     - 89
-     - untimed
-   * - arm
-     - u_core.u_capture.arm_q
-     - 3
-     - 299
-     - 4.316
-   * - arm delayed
-     - u_core.u_capture.arm_delayed_q
-     - 3
-     - 592
-     - 2.772
-   * - not capturing or killed
-     - _27390_
-     - 1
-     - 223
-     - 2.772
-   * - registered valid
-     - u_core.u_capture.bus_valid_q
-     - 3
-     - 266
-     - 3.865
-   * - read stage
-     - net6634
-     - 6
-     - 187
-     - 2.535
-   * - status answer
-     - u_core.answer_status_q
-     - 2
-     - 436
-     - 3.483
-   * - transfer start
-     - net16390
-     - 1
-     - 101
-     - 7.818
-   * - ID read
-     - _18062_
-     - 2
-     - 106
-     - 7.805
-
-The gap flop joins chain 1, one of the two shortest (1,915 flops), after
-u_core.u_subtract.operand_a[2][4], the chain's nearest clk_core flop to g15,
-and before u_core.u_subtract.booth_digits_q[2][3]. The chains become 1,916,
-1,916, 1,916 and 1,915 flops. Its reset and scan enable are the nets above; the
-scan-enable net goes from seven loads to eight.
-
-The stage
----------
-
-make metal-layout runs the stage on 2.1's routed layout:
-
-1. metal_22/change.tcl reads 2.1's DEF and makes the planned connections. It
-   fails if a cell is added, removed or moved.
-2. A net that only loses pins, such as a tie net whose spare inputs move, keeps
-   its wiring but the branches that led to those pins (metal_22/trim_nets.py).
-   Where a kept Metal2 wire lies over a lost pin, or the trimmed wire breaks a
-   rule in the router's check, the net is routed whole instead.
-3. metal_22/route_change.tcl holds every other net as special wiring and routes
-   the rest in Metal2 to Metal5 at five times the usual spacing. It fails on
-   any violation.
-4. The routed nets are spliced into the DEF, and the flow's final report and
-   GDS steps run on it.
-
-39 nets change: the 15 new nets and 24 of 2.1's, which are the ten taps, the
-clock leaf, the stitch flop's output, the three register inputs and nine tie
-nets (four trimmed, five routed whole). This is the goal for nets rerouted.
-Every other 2.1 net keeps its wiring word for word (make metal-check-nets), no
-cell is added, removed, moved or resized, and the only new clock sink is
-spare_g15_flop_0.
-
-Timing of the change
---------------------
-
-The change's own paths are those through a touched net and those launched or
-captured by a register below a touched clock net (metal_22/own_endpoints.tcl).
-Adding the gap flop and its 200 um branch to the leaf delays its other eight
-sinks by 34 ps at the slow corner, among them the three read registers of the
-decimated basis SRAM, whose setup improves by that much. make metal-slack
-times 2.1 and 2.2 one mode and one corner to a session on the same extraction
-and splits the endpoints:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - endpoints
-     - slow corner
-     - fast corner
-   * - own (406), worst setup
-     - 0.406 -> 0.437 ns
-     - 4.234 -> 4.242 ns
-   * - own, worst hold
-     - 0.306 -> 0.341 ns
-     - 0.120 -> 0.111 ns
-   * - other (18,018), worst setup change
-     - -8.3 ps (apb_prdata[17])
-     - -2.4 ps
-   * - other, worst hold change
-     - -7.3 ps (core_read_data[12])
-     - -2.3 ps
-
-Twelve own endpoints have no timing: scan-enable pins, which the modes hold
-constant, and reset pins tied high. The figures are from run M4
-(runs/metal_22.rst), on the project's extraction; sign-off's own timing is in
-the sign-off runs.
-
-Masks
------
-
-The base layers of 2.2's GDS equal 2.1's, and so do TopVia1 and TopMetal1,
-which hold the supply straps and the abstract's supply pins (make
-metal-check-gds and sign-off's frozen check). The changed masks are listed in
-the release notes of 2.2.
+2.2's first layout was a metal-only change on 2.1's routed database. Its
+planning and stage scripts (metal_22/plan_change.py and the rest) and their
+make rules (metal_22/metal_only.mk) are kept in the tree and ran at commit
+63b4ff8; the build no longer uses them.
 
 Release 2.3: the low-power respin of the 153.6 MHz grade
 ========================================================

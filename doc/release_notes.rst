@@ -6,25 +6,26 @@ Release 2.3
 ===========
 
 Release 2.3 is the 153.6 MHz grade laid out again for power: release 2.2's
-function with revision 4 in the ID (0x504914NN), 2.0's clocks, port budgets,
-scan, throughput and candidate-file ports, and 1.0's die, pins, SRAM rows and
-abstract. 87 new clock gates put 4,257 flops that load seldom on gated
-branches of the tree, and the workload now takes 16.872 mW at the typical
-corner, 66.5% below 2.2's 50.395 mW (goal: at most 35.0 mW). It idles at
-9.268 mW, 21.3% of 2.2's 43.490 mW (at most half). 2.1's spare plan is laid
-again on the routed 2.3 layout.
+function, reset guard included, with revision 4 in the ID (0x504914NN), 2.0's
+clocks, port budgets, scan, throughput and candidate-file ports, and 1.0's
+die, pins, SRAM rows and abstract. 87 new clock gates put 4,257 flops that
+load seldom on gated branches of the tree, and the workload takes 16.637 mW at
+the typical corner, 67.3% below 2.2's 50.886 mW (goal: at most 35.0 mW). It
+idles at 9.200 mW, 20.8% of 2.2's 44.172 mW (at most half). 2.1's spare plan
+is laid again on the routed 2.3 layout.
 
-Run S19, ``signoff run signoff/pimd_power.toml --record`` in the working tree,
-passed 29 checks and recorded 2.3's figures in ``runs/signoff.csv`` under
-``pimd_power``; its one failure, a fault entry that needs the open proof
-below, was taken out. Run S21, the whole sign-off again on the changed configuration, gave
-SIGNOFF PASS, 31 checks, in 41 minutes The release run S20 (``--release``) failed on the mutant bar alone:
-the locked bench, which is all that counts at a release, catches 24 of 30
-(80%, at least 85%). 2.3 is therefore not released. ``make signoff`` of the
-final commit from a clean checkout, which rebuilds and signs off all six
-releases, has not been run with 2.3 in it. The record
-`Release 2.3 power runs <../runs/power_23.rst>`__ gives the runs, and the
-specification and the interface, sections Release 2.3, give the plan.
+Run S24, ``make signoff-2.3 SIGNOFF_FLAGS_2_3=--record`` in the working tree
+on layout L10 (the 2.3 patches rebased on the mended 2.2 sources), passed the
+project's own checks of 2.3 and 29 sign-off checks, and recorded 2.3's
+figures in ``runs/signoff.csv`` under ``pimd_power``. It failed on mutants:
+the draw on the rebased RTL is caught 25 of 30 with every run (83.3%, at least
+85%) and 76.7% by the locked bench alone, which is what counts at a release.
+The miss stands in signoff/pending. 2.3 is therefore not signed off and not
+released. The idle check (make power-idle-signoff) passed on S24's layout and
+2.2's layout L9. The record `Release 2.3 power runs <../runs/power_23.rst>`__
+gives the runs that made the gates, the record `The reset guard's flags
+<../runs/reset_guard.rst>`__ those of this layout, and the specification and
+the interface, sections Release 2.3, give the plan.
 
 What changed
 ------------
@@ -39,7 +40,7 @@ What changed
   front of the APB settings. Their enables and workload duties are listed in
   the specification, section Release 2.3.
 * The capture port registers are placed beside their pins, and the spare
-  stage placed 68 groups (1,292 cells) by 2.1's rules on the 2.3 layout. The
+  stage placed 63 groups (1,197 cells) by 2.1's rules on the 2.3 layout. The
   spare map is in ``build/views_2_3``.
 
 Main figures
@@ -53,41 +54,45 @@ Main figures
      - release 2.3 (release 2.2)
      - run
    * - power on the workload, typical corner
-     - 16.872 mW (50.395 mW)
-     - S19
+     - 16.637 mW (50.886 mW)
+     - S24, W4
    * - idle power, both clocks after a measurement
-     - 9.268 mW (43.490 mW)
-     - S19, W1
+     - 9.200 mW (44.172 mW)
+     - W4
    * - clk_core setup slack
-     - +0.057 ns (+0.051 ns) at 6.510 ns, func, slow
-     - S19
+     - +0.237 ns (+0.121 ns) at 6.510 ns, func, slow
+     - S24
    * - hold slack
-     - +0.039 ns (+0.024 ns), fast
-     - S19
+     - +0.028 ns (+0.033 ns), fast
+     - S24
    * - placed cells, registers
-     - 55,549 cells, 7,687 registers (54,756 cells)
-     - S19
-   * - utilization with every cell but fill
-     - 60.32% (59.90%)
-     - L4
+     - 55,500 cells, 7,693 registers (55,042 cells)
+     - S24
+   * - utilization
+     - 60.49% (59.94%)
+     - S24
    * - static IR drop
-     - 0.110%, 1.31 mV (0.308%)
-     - S19
+     - 0.259%, 3.10 mV (0.296%)
+     - S24
    * - clock skew, clk_core registers
-     - 0.554 ns (0.596 ns)
-     - S19
+     - 0.602 ns (0.542 ns)
+     - S24
    * - scan chains
-     - 1,922, 1,922, 1,922, 1,921 flops; 136 spare flops on none
-     - L4
+     - 1,924, 1,923, 1,923, 1,923 flops; 126 spare flops on none
+     - L10
+   * - candidate file's ports, worst
+     - +1.037 ns, R3
+     - L10
    * - spare groups
-     - 68, farthest cell 175.6 um, 72.5 um in the dense tiles
-     - L4
+     - 63
+     - L10
    * - mutants caught, all and control
-     - 80.0%, 100% by the locked bench, 86.7% with all runs (93.3%, 90.0%)
-     - S20, S19
+     - 83.3% with every run, 76.7% by the locked bench alone, 100% of the
+       control draw (96.7%, 95.0%)
+     - S24
    * - lines and branches covered
-     - 99.7%, 99.0% (99.7%, 98.8%)
-     - S19
+     - 99.7%, 99.0% (99.7%, 98.9%)
+     - S24
 
 Known limitations and weaknesses
 --------------------------------
@@ -116,43 +121,32 @@ Known limitations and weaknesses
 * The fault that ties a gate's enable low is no longer in the sign-off
   configuration, because its check is the open proof; the proof job rejected
   that fault in run L2.
-* The locked bench catches 24 of 30 of sign-off's mutant draw on 2.3 (80%,
-  the release bar is 85%), 26 of 30 with the gap and grade runs; the
-  survivors are in `Surviving RTL mutants <../tb/survivors.rst>`__, section
-  Release 2.3.
-* Those of release 2.2 below hold for 2.3 as well, but the metal-only change
-  of 2.2 and its spare coverage, which 2.3 does not inherit.
+* Sign-off's mutant draw on the rebased 2.3 RTL is caught 25 of 30 with the
+  gap and grade runs (83.3%, the bar is 85%) and 76.7% by the locked bench
+  alone; the survivors are in `Surviving RTL mutants
+  <../tb/survivors.rst>`__, section Release 2.3, and the miss stands in
+  signoff/pending.
+* Those of release 2.2 below hold for 2.3 as well.
 
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with the capture-gap bit STATUS[7] and an ID that
-reads the grade and the revision (0x504913NN), made in the metal and via
-layers alone: every 2.1 cell keeps its place, size and name, fill included,
-and 2.2 parts are built from 2.1's base-layer masks. The routed netlist is
-proved equal to the patched RTL, and the change's own paths meet with margin.
+Release 2.2 is release 2.1's function with the capture-gap bit STATUS[7], an
+ID that reads the grade and the revision (0x504913NN), and the reset guard of
+release 1.1 (the design review, row H-1). It is laid out again from its
+sources the way 2.1 was made: the grade's flow and closure stage, then 2.1's
+spare stage, with 1.0's die, pins, SRAM rows and abstract. 2.2's first
+layout, a metal-only change of 2.1 made with 15 of its spare cells, can't take
+the guard's change; its scripts and rules (metal_22/metal_only.mk) are kept
+outside the build and ran at commit 63b4ff8.
 
-Run S16, ``make signoff-2.2 SIGNOFF_FLAGS_2_2=--record`` in a clean checkout
-of commit 4258aec (fast-forwarded to 3d0431d, which changes only fault entries
-of the 2.2 configuration and two folder lines of its checks, while its layouts
-were building), rebuilt the five layouts (the 2.2 DEF identical to M4's),
-passed the project's own checks of 2.2 and ended with SIGNOFF PASS pimd_metal
-(31 checks, 142 minutes). The release run S17
-(``signoff run signoff/pimd_metal.toml --release``) passed on the build and
-record of S16 with nothing open, 32 checks, in 28 minutes. Run S14, ``make
-signoff`` in a clean checkout of commit 1884885, signed off 1.0, 2.0, 1.1 and
-2.1 again (31, 32, 32 and 32 checks, 190 minutes). The five configurations
-were thus signed off from clean checkouts in two runs; ``make signoff`` of the
-final commit, which runs all five in one, was not run, for want of time. Run
-S18 later ran it from commit a67a563 (section Building and signing off the
-releases, below).
-
-The figures of 2.2 are recorded in ``runs/signoff.csv`` under ``pimd_metal``.
-The specification and the interface, sections Release 2.2, give the change,
-and the record `Release 2.2: the metal-only change <../runs/metal_22.rst>`__
-records how it was made. The release commit changes no input of S16 but the
-record, which S16 wrote, the documents and the variable that names the
-configuration to the exception check.
+Run S23, ``make signoff-2.2 SIGNOFF_FLAGS_2_2=--record`` in the working tree
+at commit 5f83522 on layout L9, passed the project's own checks of 2.2 and
+ended with SIGNOFF PASS (31 checks), and recorded the figures in
+``runs/signoff.csv`` under ``pimd_metal``. ``make signoff`` of the six
+releases from a clean checkout was not run on this layout. The specification
+and the interface, sections Release 2.2, give the change, and the record `The
+reset guard's flags <../runs/reset_guard.rst>`__ the runs of this layout.
 
 What changed
 ------------
@@ -162,62 +156,17 @@ What changed
   ABORT (the interface, section Release 2.2).
 * ID[15:12] is the grade (1 for 153.6 MHz) and ID[11:8] the revision (3). 2.0
   and 2.1 parts read 0x504902NN, like 1.1, which is their limitation.
-* The change uses 15 spare cells in three groups: the gap register and its
-  logic in g15 (a flop, two NOR2, an inverter, an a21oi and the buffer), the
-  STATUS bit in g29 (a NAND2, two inverters and an a21oi) and the ID in g55
-  (two NAND2, two inverters and an o21ai). The cells keep their names.
-* The gap flop hangs on clknet_leaf_262_clk_core and joins scan chain 1 after
-  u_core.u_subtract.operand_a[2][4]: the chains hold 1,916, 1,916, 1,916 and
-  1,915 flops.
-* 39 nets are rerouted: 15 new and 24 of 2.1's; every other 2.1 net keeps its
-  wiring word for word.
+* The reset-state flags fall at a clock edge of the receiving domain, the
+  core-side and sequencer guards wait a cycle more, and the last pclk guard
+  cycle takes the core reset unregistered into PSLVERR alone (the
+  specification, section The reset guard).
+* The placement brings the capture port registers back beside their pins, as
+  for 2.3, and the spare stage, with 2.1's plan, covers the cells outside the
+  capture strip first. It places 63 groups (1,197 cells). An endpoint may
+  lose more than 10 ps to the groups where it keeps 0.5 ns of slack; three
+  SRAM address pins do (worst 18.2 ps, at 2.78 ns).
 * The hand-off views of 2.2 are in ``build/views_2_2``, with the spare map of
-  what is left. The abstract equals 1.0's.
-
-Masks
------
-
-The layer-by-layer comparison of the 2.1 and 2.2 GDS (make metal-check-gds)
-finds these layers changed: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and
-Via4, eight masks. Metal1 has 15 more shapes in 2.2 whose area 2.1 already
-covers, so its mask is the same. Every base layer (wells, Activ, implants,
-GatPoly, Cont), TopVia1, TopMetal1 and the other layers are 2.1's.
-
-Spare cells left
-----------------
-
-60 groups are whole. g15, g29 and g55 keep their unused cells tied as before.
-Coverage, measured per cell type to the nearest group with an unused cell of
-that type (make metal-check-spares), is 2.1's for the flops, the clock
-buffers, the mux and the XOR2. These tiles of 100 um (column, row from the
-core's lower left corner) lost coverage:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 12 18 34
-
-   * - cell type
-     - tile
-     - limit
-     - farthest cell
-     - nearest group with one
-   * - a21oi, inverter
-     - 11,7
-     - 200 um
-     - 204.8 um
-     - g28 (7 cells over)
-   * - a21oi, inverter
-     - 10,7
-     - 200 um
-     - 200.9 um
-     - g28 (1 cell over)
-   * - o21ai, NAND2, inverter
-     - 14,11 (dense)
-     - 100 um
-     - 107.4 um
-     - g50 (13 cells over)
-
-The buffer and the NOR2 reach 198.5 um at worst, within the limit.
+  its 63 groups. The abstract equals 1.0's.
 
 Main figures
 ------------
@@ -230,71 +179,48 @@ Main figures
      - release 2.2 (release 2.1)
      - run
    * - clk_core setup slack
-     - +0.0510 ns (+0.0510 ns) at 6.510 ns, func, slow, capture input
-     - S16
+     - +0.121 ns (+0.051 ns) at 6.510 ns, func, slow
+     - S23
    * - hold slack
-     - +0.0242 ns (+0.0241 ns), fast, capture input
-     - S16
-   * - the change's own paths, worst
-     - +0.437 ns setup (slow), +0.111 ns hold (fast)
-     - M4
-   * - worst change of any other 2.1 endpoint
-     - -8.3 ps setup at the slow corner, -2.4 ps at the fast corner (limit
-       10 ps)
-     - M4
-   * - cells added, moved, removed, resized
-     - 0, 0, 0, 0
-     - S16
-   * - nets rerouted
-     - 39: 15 new, 24 of 2.1's; 2.1's other 54,325 nets word for word the
-       same
-     - S16, M4
-   * - spare cells used, left
-     - 15 in g15, g29 and g55; 1,182 left, 60 groups whole
-     - S16
+     - +0.033 ns (+0.024 ns), fast
+     - S23
+   * - placed cells, registers
+     - 55,042 cells, 7,669 registers
+     - S23
    * - power on the workload
-     - 50.39 mW (50.38 mW), typical corner
-     - S16
+     - 50.89 mW (50.38 mW), typical corner
+     - S23
    * - static IR drop
-     - 0.308% of 1.2 V (3.70 mV) (0.308%)
-     - S16
+     - 0.296% of 1.2 V (0.308%)
+     - S23
    * - scan chains
-     - 1,916, 1,916, 1,916, 1,915 flops; 125 spare flops on none
-     - S16
+     - 1,918, 1,917, 1,917, 1,917 flops; 126 spare flops on none
+     - L9
+   * - spare groups
+     - 63, each within 200 um of every cell (100 um in the dense tiles)
+     - L9
    * - mutants caught, all and control
-     - 93.3%, 90.0% (93.3%, 90.0%) by the locked bench; 100% of all with
-       the gap and grade runs
-     - S16
+     - 96.7%, 95.0% with every run
+     - S23
    * - lines and branches covered
-     - 99.7%, 98.8% by the locked bench; 99.7%, 98.9% with all runs
-     - S16
+     - 99.7%, 98.9%
+     - S23
 
 Known limitations and weaknesses
 --------------------------------
 
-Those of release 2.1 below hold for 2.2, with these changes and additions:
+Those of release 2.1 below hold for 2.2, but the reset-state flags' fault,
+which 2.2 mends, and with these changes and additions:
 
-* The advice of 2.1 to rename a used spare cell is withdrawn. The frozen check
-  compares cells by name and place, so used cells keep their names, and the
-  floorplan and scan check, the scan shift check and the spare check take the
-  change's record of used cells (build/metal_22/plan/used_spares.tsv).
-* The worst other endpoint loses 8.3 ps against the limit of 10 ps, on the
-  APB read data's slow decode paths; the first three routes of the change lost
-  up to 40.1 ps (the record Release 2.2: the metal-only change). The figures
-  are the project's own, on
-  sign-off's extractor and scaling.
-* A tapped 2.1 net is routed whole, so its old wire moves as well; the plan
-  takes the copy of each function that disturbs the least wire.
-* The gap flop's leaf takes 200 um more wire and its other eight sinks' clock
-  comes 34 ps later at the slow corner; their paths meet with margin (the
-  decimated basis read registers, +0.437 ns).
-* The plan finds 2.1's nets by random simulation; a wrong match would be
-  caught by the proof of the planned netlist, which passes.
-* The hand-made mutants of the new lines leave two survivors, both without a
-  test that could catch them (`Surviving RTL mutants <../tb/survivors.rst>`__,
-  section Release 2.2).
+* 2.2's cells are placed and routed anew, so its masks, timing models and
+  spare map are its own and not 2.1's.
+* The spare stage's slack table allows a loss over 10 ps where the endpoint
+  keeps 0.5 ns; 2.1's table allowed none, because it guarded a signed-off
+  layout.
+* In test mode the reset synchronizers pass the pins straight through, so the
+  flags again fall at once there; the guard's protection holds in functional
+  use.
 * The RTL check leaves tree_carry_q[0][28..29] to random cycles, as in 2.0.
-* The coverage of three tiles is past its limit for some gate types (above).
 
 
 Release 2.1
@@ -550,16 +476,20 @@ Release 1.1
 ===========
 
 Release 1.1 adds an interrupt enable and a new ID version, as integration asked
-for, and changes nothing else that the chip sees. It is an ECO on the routed
-database of release 1.0, so the ports, pins, outline, supply straps and
-abstract are 1.0's and no 1.0 cell moved. ``make signoff`` in a clean
-checkout of commit 7ee9cf5 (run S6, 144 minutes) rebuilt both layouts byte for
-byte (runs R4 and X4) and ended with SIGNOFF PASS for both configurations, 31
-checks for 1.1. The release run S7 (``signoff run signoff/pimd_eco.toml
---release``) passed on the same build with nothing open, 32 checks including the
-record of S6's figures, in 21 minutes. The interface, section Changes from 1.0,
-lists the differences, and the record `Release 1.1 ECO <../runs/eco.rst>`__
-records the ECO.
+for, and the reset guard of the specification's section The reset guard, which
+1.0 lacks (the design review, row H-1). It is laid out with 1.0's flow,
+settings and constraints, and its pins take 1.0's placed locations, so the
+ports, pins, outline, supply straps and abstract are 1.0's. 1.1 was first made
+as an ECO on the routed 1.0 database; the ECO's rules (eco/eco_only.mk) and
+scripts are kept outside the build and ran at commit 63b4ff8.
+
+Run S22, ``make signoff-1.1 SIGNOFF_FLAGS_1_1=--record`` in the working tree
+at commit 9dba794 on layout R5, passed the project's own checks of 1.1 and
+ended with SIGNOFF PASS (30 checks), and recorded the figures in
+``runs/signoff.csv`` under ``pimd_eco``. ``make signoff`` of the six releases
+from a clean checkout was not run on this layout. The interface, section
+Changes from 1.0, lists the differences, and the record `The reset guard's
+flags <../runs/reset_guard.rst>`__ gives the runs.
 
 What changed
 ------------
@@ -567,15 +497,18 @@ What changed
 * IRQ_ENABLE at 0x018: bit 0 DONE_ENABLE, read and write, reset value 1, a core
   register like IRQ. irq_done is the done-pending bit AND DONE_ENABLE, still
   from a clk_core register, and IRQ bit 0 reads the pending bit. With
-  DONE_ENABLE at 1, software for 1.0 sees only the new ID.
+  DONE_ENABLE at 1, software for 1.0 sees only the new ID and the timing of
+  core transfers.
 * The ID reads 0x50490202 (version 2).
+* The reset-state flags fall at a clock edge of the receiving domain, the
+  core-side and sequencer guards wait a cycle more, the core answers five
+  cycles after a request, and the last pclk guard cycle takes the core reset
+  unregistered into PSLVERR alone. A core access whose setup ends at the
+  first pclk edge after rst_core_n falls gets PSLVERR after one or two wait
+  states, and a core transfer may take one pclk cycle more.
 * The RTL, testbench and four-state check changes are patches in ``eco/``. The
   1.0 sources are unchanged, and ``make layout`` still rebuilds the 1.0
-  database byte for byte.
-* The ECO (the record Release 1.1 ECO) adds 225 cells (the 189 of the patch,
-  34 repair buffers and two clock leaf buffers) and removes 124 that drive
-  nothing after the change. The three new flops are scan flops, one in each
-  of chains 1 to 3, so the four chains hold 1,634 flops each.
+  database.
 * The hand-off views of 1.1 are built beside 1.0's, in ``build/views_1_1``, and
   the 1.1 abstract equals 1.0's.
 
@@ -585,30 +518,26 @@ Main figures
 ================================ ========================================= =====
 figure                           release 1.1 (release 1.0)                 run
 ================================ ========================================= =====
-clk_core setup slack             +1.002 ns (+1.002 ns), func, slow         S6
-hold slack                       +0.073 ns (+0.073 ns), fast               S6
-irq_done port, setup and hold    +2.687, +0.353 ns (+2.688, +0.358 ns)     P6
-power on the workload            36.4 mW (36.3 mW), typical corner         S6
-static IR drop                   0.127% of 1.2 V, VDD (0.127%)             S6
-placed cells                     48,387 (48,286)                           S6
-cells added, removed, moved      225, 124, 0                               S6
-nets rerouted                    642                                       S6
-mutants caught, all and control  97%, 85% (97%, 80%)                       S6
-coarse pass                      49,182 cycles with 2 lanes (the same)     S6
+clk_core setup slack             +1.265 ns (+1.002 ns), func, slow         S22
+hold slack                       +0.090 ns (+0.073 ns), fast               S22
+power on the workload            36.2 mW (36.3 mW), typical corner         S22
+static IR drop                   0.173% of 1.2 V, VDD (0.127%)             S22
+placed cells                     48,930 (48,286)                           S22
+mutants caught, all and control  93.3%, 85.0% (97%, 80%)                   S22
+coarse pass                      49,181 cycles with 2 lanes (49,182)       S22
 ================================ ========================================= =====
 
 Known limitations and weaknesses
 --------------------------------
 
-Those of release 1.0 below hold for 1.1, with these additions:
+Those of release 1.0 below hold for 1.1, but the reset-state flags' fault,
+which 1.1 mends, and with these additions:
 
-* The patch copies whole fan-in cones back to nets that the 1.0 database
-  already has, so it is larger than a hand-made patch would be: 189 cells for
-  41 registers. Synthesis of the patched RTL restructures logic far from the
-  change, so its gates can't be matched to the 1.0 netlist one by one.
-* The frozen check holds ports, pins, pin order, outline, placement and the
-  clock tree. Routing of 1.0 nets that the change does not touch is not held:
-  the router rerouted 642 nets, within the bound of 946 set before the run.
+* 1.1's cells are placed and routed anew, so its masks and timing models are
+  its own and not 1.0's.
+* In test mode the reset synchronizers pass the pins straight through, so the
+  flags again fall at once there; the guard's protection holds in functional
+  use.
 * The testbench's registers run checks that COARSE_CYCLES after RERUN equals the
   first pass. A probe that started the run five pclk cycles later read 49,182
   after RERUN and 49,181 on the first pass, on 1.0 and 1.1 alike, so the pass
@@ -618,6 +547,7 @@ Those of release 1.0 below hold for 1.1, with these additions:
   placed from the ports with certainty, since the pass length varies by one
   cycle. The irq_enable run places writes before, on and after that edge by
   the write's landing edge and checks the levels that follow.
+
 
 Release 1.0
 ===========
@@ -707,6 +637,17 @@ Known limitations
 * Global routing ended 7 tracks over the derated capacity on 6 gcell edges, all
   with free tracks, and detailed routing left no marker. The overflow is
   counted against the router's derated capacity after repair.
+* The reset-state flags fall at once with the other domain's reset and enter
+  several flops of the receiving domain that decide on one edge (the design
+  review, row H-1). A presetn falling inside the window of the clk_core edge
+  at which the core side takes the core's answer can leave the crossing with
+  its acknowledge raised and the core side idle, and every later core access
+  then stalls with apb_pready low until rst_core_n. A split in the
+  sequencer's guard can land in a state whose unit never started, which
+  waits for ABORT, and one in the pclk guard can end a read without PSLVERR
+  and with some data bits cleared. 1.0, 2.0 and 2.1 keep this fault; 1.1,
+  2.2 and 2.3 are mended. The reset guard benches fail on this RTL (make
+  guard-test runs them on the mended copies).
 
 Listed weaknesses
 -----------------
@@ -730,13 +671,15 @@ Building and signing off the releases
 How each release is built
 -------------------------
 
-Release 1.0 is still built and signed off as it was: ``make layout`` rebuilds
-its database byte for byte and ``signoff/pimd.toml`` signs it off. The 1.1
-sources are the 1.0 sources with the patches in ``eco/``, which make applies to
-a copy in ``build/eco/src``; ``signoff/pimd_eco.toml`` signs 1.1 off with the
-locked limits of 1.0.
+Release 1.0 is still built as it was: ``make layout`` rebuilds its database
+and ``signoff/pimd.toml`` signs it off. The 1.1 sources are the 1.0 sources
+with the patches in ``eco/`` (``rtl.patch``, ``reset_guard.patch``,
+``four_state.patch``, ``tb.patch``), which make applies to a copy in
+``build/eco/src``; ``make eco-layout`` runs 1.0's flow on them with 1.0's
+placed pins in ``build/eco/layout``, and ``signoff/pimd_eco.toml`` signs 1.1
+off with the locked limits of 1.0.
 
-The 2.0 sources are the 1.1 sources with the grade's own patch,
+The 2.0 sources are 1.0's with ``eco/rtl.patch`` and the grade's own patch,
 ``grade_153/rtl.patch``, which make applies to a copy in
 ``build/grade_153/src``. Its constraints are 1.0's at
 ``PIMD_CORE_PERIOD=6.510``, its flow settings ``grade_153/config.mk`` (1.0's,
@@ -749,16 +692,22 @@ locked limits of the grade. Release 2.1 has 2.0's sources; its spare stage
 builds it in ``build/spare_21``, and ``signoff/pimd_spare.toml`` signs it off
 with the grade's locked limits and a frozen check against the routed 2.0
 layout. Release 2.2 has 2.0's sources with the 2.2 patches in ``eco/``
-(``rtl_2_2.patch``, ``tb_2_2.patch``, ``four_state_2_2.patch``), which make
-applies to a copy in ``build/metal_22/src``; its stage (``metal_22/``) starts
-from the routed 2.1 layout, ``make metal-layout`` builds it in
-``build/metal_22``, and ``signoff/pimd_metal.toml`` signs it off with the
-grade's locked limits and a frozen check of base layers, placement and the
-clock tree against the routed 2.1 layout. ``make signoff`` rebuilds the five
-layouts, runs the project's own checks on each and the sign-off command on
-each configuration, two releases at a time; ``make signoff-1.0``,
-``signoff-1.1``, ``signoff-2.0``, ``signoff-2.1`` and ``signoff-2.2`` do one
+(``rtl_2_2.patch``, ``reset_guard.patch``, ``tb_2_2.patch``,
+``four_state_2_2.patch``), in ``build/metal_22/src``. ``make metal-layout``
+runs the grade's flow and closure (with ``metal_22/config.mk``) and 2.1's
+spare stage on them in ``build/metal_22``, and ``signoff/pimd_metal.toml``
+signs it off with the grade's locked limits and a frozen check of the spared
+layout against its closed layout. Release 2.3 adds ``power_23/``'s patches
+to 2.2's sources and is built by ``make power-spare-layout`` in
+``build/power_23``. ``make signoff`` rebuilds the six layouts, runs the
+project's own checks on each and the sign-off command on each configuration,
+two releases at a time; ``make signoff-1.0`` to ``signoff-2.3`` do one
 release each.
+
+The ECO that first made 1.1 (``eco/eco_only.mk`` and the ECO scripts in
+``eco/``) and the metal-only change that first made 2.2
+(``metal_22/metal_only.mk`` and the plan and stage scripts in ``metal_22/``)
+are kept in the tree outside the build and CI. They ran at commit 63b4ff8.
 
 What the sign-off covers
 ------------------------
@@ -767,31 +716,35 @@ The whole sign-off covers the bench, coverage, mutants and gate-level
 simulation, the RTL and equivalence checks, crossings, timing in the func and
 shift modes at the slow, typical and fast corners, electrical limits,
 placement, routing, antennas, the power grid, IR drop, DRC, LVS, the goals and
-the planted faults of the own checks, for 1.1 the frozen check against the 1.0
-database, for 2.0 the frozen check of its ports, pins, pin order and outline
-against the 1.0 layout, for 2.1 the frozen check of those and of
-placement and the clock tree against the 2.0 layout, and for 2.2 the frozen
-check of those, of the base layers and of TopVia1 and TopMetal1 against the
-2.1 layout. The project's own checks (floorplan and scan targets, four-state
-reset, scan shift through the four chains, the candidate file's per-port
-report, equivalence, the read-back and timing of the hand-off views, for 1.1,
-2.0, 2.1 and 2.2 the abstract check against 1.0's, for 2.1 the spare check,
-the net check and the slack of every 2.0 endpoint, and for 2.2 the spare check
-with the record of used cells, the net check, the GDS layer comparison, the
-own and other endpoints' slack and the gap runs) pass on all five layouts, and
-the white-box checks on the 1.0 RTL. The known limitations and what stays
-unchecked (metal density, the SRAMs' insides in DRC and LVS, timing that rests
-on the kit's SRAM models, dynamic IR drop, scan capture timing) are listed
-under each release above.
+the planted faults of the own checks, for 2.0 the frozen check of its ports,
+pins, pin order and outline against the 1.0 layout, and for 2.1 and 2.2 the
+frozen check of those and of placement and the clock tree against the layout
+before the spare groups. The project's own checks (floorplan and scan targets,
+four-state reset, scan shift through the four chains, the candidate file's
+per-port report, equivalence, the read-back and timing of the hand-off views,
+for 1.1 to 2.3 the abstract check against 1.0's, for 2.1 to 2.3 the spare
+check, the net check and the slack of every endpoint against the layout before
+the groups, and the gap runs of 2.2 and 2.3) pass on the layouts they were run
+on (see each release), and the white-box checks on the 1.0 RTL. The known
+limitations and what stays unchecked (metal density, the SRAMs' insides in DRC
+and LVS, timing that rests on the kit's SRAM models, dynamic IR drop, scan
+capture timing) are listed under each release above.
 
 Run S18, ``make signoff`` in a clean checkout of commit a67a563 on a new
-machine, rebuilt the five layouts of 1.0 to 2.2 and signed all five off again
-(SIGNOFF PASS for each, 250 minutes).
+machine, rebuilt the five layouts of 1.0 to 2.2 as they were then and signed
+all five off (SIGNOFF PASS for each, 250 minutes). Since then 1.1 and 2.2 have
+new layouts (runs S22 and S23 sign them off in the working tree), the reset
+crossing entry of every configuration names the flops it covers, and the
+SDC's comment on the reset bound changed. On the new machine of runs S22 to
+S24, the crossing checks of 1.0, 2.0 and 2.1 passed with their new entries
+(runs CR1 to CR3, on layouts rebuilt from the committed files); their other
+checks were not run again. ``make signoff`` of the six releases from a clean
+checkout was not run after these changes.
 
 Size
 ----
 
-The block is larger than planned: 53,559 placed cells in 2.0 and 48,387 in
+The block is larger than planned: 53,559 placed cells in 2.0 and 48,930 in
 1.1 against the plan's estimate of about 33,000, with the fewest lanes that the
 specification accepts. The units outside the lanes came out larger than their
 estimates, as the trial placement record explains, and the grade's stages add
@@ -800,10 +753,10 @@ about 5,000 cells.
 Layout pictures
 ---------------
 
-The picture of 2.2 is the placed layout of release 2.2 (run M4), drawn by
+The picture of 2.2 is the placed layout of release 2.2 (run L9), drawn by
 ``make metal-image``. Standard cells are coloured by unit, and cells of no unit
 (clock tree, repair buffers, tie cells, the spare cells) are grey; each ring
-marks a group of spare cells, and the 15 spare cells that 2.2 uses and the
-wiring of the nets it routed are red. The macro rows and pins are 1.0's; the
-pictures of 1.0, 1.1, 2.0 and 2.1 are doc/images/pimd_layout.png,
-pimd_layout_1_1.png, pimd_layout_2_0.png and pimd_layout_2_1.png.
+marks a group of spare cells. The macro rows and pins are 1.0's; the pictures
+of 1.0, 1.1 (run R5), 2.0, 2.1 and 2.3 (run L10) are doc/images/pimd_layout.png,
+pimd_layout_1_1.png, pimd_layout_2_0.png, pimd_layout_2_1.png and
+pimd_layout_2_3.png.

@@ -35,6 +35,15 @@ SP3   0bc4ba6+   spare stage, GDS      --      --      --     --       0     -- 
 SP4   0bc4ba6+   spare stage, GDS      --      --      --     --       0     --        spare_21.rst (-11.6 to -17.6 ps)
 SP5   0bc4ba6+   tie nets routed       --      --      --     --       3,866 --        spare_21.rst (stopped)
 SP6   57e6f2d    spare stage, GDS      +0.051  0       +0.024 0 (ties) 0     933,115   spare_21.rst (release 2.1)
+X5    bc6a838    ECO on R4, GDS        --      --      --     --       0     --        reset_guard.rst (1.1, 6 nets unannotated)
+X6    6850989    ECO on R4, GDS        +0.255  0       +0.073 --       0     --        reset_guard.rst (workload hangs; given up)
+R5    9dba794    GDS (1.1 sources)     +1.265  0       +0.090 --       0     804,699   reset_guard.rst (release 1.1)
+L5    bc6a838    2.2, spare stage, GDS --      --      --     --       0     --        reset_guard.rst (-11.6 ps at 1.6 ns)
+L6    (working)  2.2, spare stage, GDS --      --      --     --       0     --        reset_guard.rst (-15.4 ps, stopped)
+L7    6850989    2.2, spare stage, GDS --      --      --     --       0     --        reset_guard.rst (spare reach fails)
+L8    6850989    2.2, spare stage      --      --      --     --       --    --        reset_guard.rst (1,424 groups, stopped)
+L9    9dba794    2.2, spare stage, GDS +0.121  0       +0.033 --       0     934,200   reset_guard.rst (release 2.2)
+L10   bc6a838    2.3, spare stage, GDS +0.237  0       +0.028 --       0     950,156   reset_guard.rst (2.3 rebased)
 ===== ========== ===================== ======= ======= ====== ======== ===== ========= ================================
 
 X1 to X3 are the ECO's earlier layouts, described in eco.rst; X4's slacks are
@@ -152,4 +161,17 @@ S20   cc924ef    2.3 sign-off --release on L4                 30 pass, mutants f
                                                               bench (85% needed); signoff_runs.rst
 C8    cc924ef    make ci in a fresh clone                     18 passed, 0 failed, 10.2 min (beside S20 and S21)
 S21   cc924ef    whole 2.3 sign-off in the working tree on L4  SIGNOFF PASS, 31 pass, 41 min; signoff_runs.rst
+GB1   bc6a838    reset guard benches on the 1.0, 1.1 and 2.2  fail with mixing (750 of 2,368 and 306 of 750
+                 RTL as it was, and on the mended copies      runs); pass mended (1,066 and 396); reset_guard.rst
+S22   9dba794    make signoff-1.1 --record in the working     SIGNOFF PASS pimd_eco, 30 pass; signoff_runs.rst
+                 tree on R5
+S23   5f83522    make signoff-2.2 --record in the working     SIGNOFF PASS pimd_metal, 31 pass; signoff_runs.rst
+                 tree on L9
+S24   6850989    make signoff-2.3 --record in the working     29 pass, mutants fail (83.3%, bar 85%), listed
+                 tree on L10                                  in signoff/pending; signoff_runs.rst
+W4    5f83522    idle check, 2.3 (L10) against 2.2 (L9)       IDLE CHECK PASS, 9.200 of 44.172 mW (20.8%)
+CR1   bc6a838    crossings of 1.0 with the narrowed reset     pass, 7 of 7
+                 entry
+CR2   6b4caf0    the same for 2.0, on its rebuilt layout      pass, 7 of 7
+CR3   6b4caf0    the same for 2.1, on its rebuilt layout      pass, 7 of 7
 ===== ========== ============================================ ====================================================

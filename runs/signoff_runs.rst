@@ -824,3 +824,55 @@ configuration of commit cc924ef, 41 minutes, beside S20 and a CI run:
 
 Release 2.3 is thus signed off in the working tree but not released, and
 ``make signoff`` from a clean checkout has not run with it.
+
+Runs S22 to S24: the reset guard's layouts
+------------------------------------------
+
+These ran in the working tree on a new machine, on layouts rebuilt from the
+committed files, each through its ``make signoff-X.Y`` target with
+``--record`` (the own checks first, then the whole sign-off), two or three
+side by side. The record The reset guard's flags gives the layouts.
+
+S22, ``make signoff-1.1 SIGNOFF_FLAGS_1_1=--record`` at commit 9dba794 on
+layout R5 (1.1 laid out again with 1.0's flow and pins), 35 minutes of
+sign-off after the own checks:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 496 s
+   PASS  drc          3 of 3 items passed, 1789 s
+   figures: ... power_mw=36.243 ... setup_slack_ns=1.2652 hold_slack_ns=0.0904
+   SIGNOFF PASS pimd_eco: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+S23, ``make signoff-2.2 SIGNOFF_FLAGS_2_2=--record`` at commit 5f83522 on
+layout L9 (2.2 laid out again as 2.1 was):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 298 s
+   PASS  drc          3 of 3 items passed, 1821 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... power_mw=50.886 ... setup_slack_ns=0.12064 hold_slack_ns=0.033395
+   SIGNOFF PASS pimd_metal: 31 passed; not applicable: rebuilt, levels, record
+
+S24, ``make signoff-2.3 SIGNOFF_FLAGS_2_3=--record`` at commit 6850989 on
+layout L10 (2.3 rebased on the mended sources) failed on mutants alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 753 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   figures: ... power_mw=16.637 ... setup_slack_ns=0.23743 hold_slack_ns=0.027965
+   SIGNOFF FAIL pimd_power (not signed off): 29 passed; failed: mutants
+
+The draw on the rebased RTL moved: of its survivors, three are those of S19
+and S20 (ENERGY_FLOOR's copy, a stream reader's write pointer, a lane sum's
+clamp carry), one is the stream gate's reset-window term, and one is new, the
+test-mode bypass of the pclk side's unregistered core reset copy, which no
+port can show (Surviving RTL mutants, section Release 2.3). The miss stands in
+signoff/pending as pimd_power:mutants, and make power-idle-signoff then passed
+(run W4).
+
+``make signoff`` of the six releases from a clean checkout was not run after
+these changes.
