@@ -1306,12 +1306,9 @@ unregistered copy of the core reset state, and lengthens the core-side and
 sequencer guards by a cycle, with a flop for each guard's last cycle, a fourth
 stage in the core's response pipeline and a flop for the MEM_ADDR step.
 
-1.1 was first made as an ECO on the routed 1.0 database. The guard's change
-needs 91 registers' next state and nine new flops, and an ECO of that size
-built by those scripts held the coarse pass open on the workload (the record
-The reset guard's flags), so 1.1 is laid out again. The ECO's rules
-(eco/eco_only.mk) and scripts are kept in the tree and ran at commit 63b4ff8;
-the build no longer uses them.
+The ECO that first made 1.1 on the routed 1.0 database (eco/eco_only.mk and
+the ECO scripts in eco/) is kept in the tree and ran at commit 63b4ff8; the
+build no longer uses it.
 
 Release 2.0: the 153.6 MHz grade
 ================================
@@ -1689,10 +1686,9 @@ with the same plan, mix, pitch, reach and tie layers, on the closed layout
 2.2's folders below build/metal_22). The stage gives 63 groups, as on 2.1.
 The spare map of the hand-off views lists them all.
 
-2.2's first layout was a metal-only change on 2.1's routed database. Its
-planning and stage scripts (metal_22/plan_change.py and the rest) and their
-make rules (metal_22/metal_only.mk) are kept in the tree and ran at commit
-63b4ff8; the build no longer uses them.
+The metal-only change that first made 2.2 on 2.1's routed database
+(metal_22/metal_only.mk with the plan and stage scripts in metal_22/) is kept
+in the tree and ran at commit 63b4ff8; the build no longer uses it.
 
 Release 2.3: the low-power respin of the 153.6 MHz grade
 ========================================================

@@ -135,10 +135,12 @@ Release 2.2 is release 2.1's function with the capture-gap bit STATUS[7], an
 ID that reads the grade and the revision (0x504913NN), and the reset guard of
 release 1.1 (the design review, row H-1). It is laid out again from its
 sources the way 2.1 was made: the grade's flow and closure stage, then 2.1's
-spare stage, with 1.0's die, pins, SRAM rows and abstract. 2.2's first
-layout, a metal-only change of 2.1 made with 15 of its spare cells, can't take
-the guard's change; its scripts and rules (metal_22/metal_only.mk) are kept
-outside the build and ran at commit 63b4ff8.
+spare stage, with 1.0's die, pins, SRAM rows and abstract. Its views replace
+those of the metal-only 2.2 of runs S16 and S17, which was 2.1's layout with
+15 spare cells rewired and had the reset-state flags' fault; that layout's
+scripts and rules (metal_22/metal_only.mk) are kept outside the build and ran
+at commit 63b4ff8. The ID is the same, so parts of the two can't be told
+apart by software.
 
 Run S23, ``make signoff-2.2 SIGNOFF_FLAGS_2_2=--record`` in the working tree
 at commit 5f83522 on layout L9, passed the project's own checks of 2.2 and
@@ -479,9 +481,11 @@ Release 1.1 adds an interrupt enable and a new ID version, as integration asked
 for, and the reset guard of the specification's section The reset guard, which
 1.0 lacks (the design review, row H-1). It is laid out with 1.0's flow,
 settings and constraints, and its pins take 1.0's placed locations, so the
-ports, pins, outline, supply straps and abstract are 1.0's. 1.1 was first made
-as an ECO on the routed 1.0 database; the ECO's rules (eco/eco_only.mk) and
-scripts are kept outside the build and ran at commit 63b4ff8.
+ports, pins, outline, supply straps and abstract are 1.0's. Its views replace
+those of the 1.1 of runs S6 and S7, an ECO on the routed 1.0 database with the
+reset-state flags' fault; the ECO's rules (eco/eco_only.mk) and scripts are
+kept outside the build and ran at commit 63b4ff8. The ID is the same, so
+parts of the two can't be told apart by software.
 
 Run S22, ``make signoff-1.1 SIGNOFF_FLAGS_1_1=--record`` in the working tree
 at commit 9dba794 on layout R5, passed the project's own checks of 1.1 and
