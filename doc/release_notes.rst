@@ -740,10 +740,11 @@ all five off (SIGNOFF PASS for each, 250 minutes). Since then 1.1 and 2.2 have
 new layouts (runs S22 and S23 sign them off in the working tree), the reset
 crossing entry of every configuration names the flops it covers, and the
 SDC's comment on the reset bound changed. On the new machine of runs S22 to
-S24, the crossing checks of 1.0, 2.0 and 2.1 passed with their new entries
-(runs CR1 to CR3, on layouts rebuilt from the committed files); their other
-checks were not run again. ``make signoff`` of the six releases from a clean
-checkout was not run after these changes.
+S24, ``make signoff-1.0``, ``signoff-2.0`` and ``signoff-2.1`` in the working
+tree at commit 3500b81, on layouts rebuilt from the committed files, gave
+SIGNOFF PASS for all three (runs S25 to S27: 31, 32 and 32 checks, with the
+figures of S18), with their new crossing entries. ``make signoff`` of the six
+releases in one run from a clean checkout was not run after these changes.
 
 Size
 ----

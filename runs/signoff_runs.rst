@@ -874,5 +874,16 @@ port can show (Surviving RTL mutants, section Release 2.3). The miss stands in
 signoff/pending as pimd_power:mutants, and make power-idle-signoff then passed
 (run W4).
 
-``make signoff`` of the six releases from a clean checkout was not run after
-these changes.
+S25 to S27, ``make signoff-1.0``, ``signoff-2.0`` and ``signoff-2.1`` in the
+working tree at commit 3500b81, on layouts rebuilt from the committed files
+with the narrowed reset crossing entries, side by side with a CI run:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimd: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS pimd_153: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS pimd_spare: 32 passed; not applicable: rebuilt, levels
+
+Their figures equal S18's (1.0: +1.002 ns, +0.073 ns, 36.34 mW; 2.0 and 2.1:
++0.051 ns, +0.024 ns, 50.38 mW). ``make signoff`` of the six releases in one
+run from a clean checkout was not run after these changes.
