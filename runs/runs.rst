@@ -175,6 +175,7 @@ CR1   bc6a838    crossings of 1.0 with the narrowed reset     pass, 7 of 7
 CR2   6b4caf0    the same for 2.0, on its rebuilt layout      pass, 7 of 7
 CR3   6b4caf0    the same for 2.1, on its rebuilt layout      pass, 7 of 7
 C9    3500b81    make ci in a fresh clone                     21 passed, 0 failed, 24 min beside S25 to S27
+C10   9db5154    make ci in a fresh clone                     21 passed, 0 failed, 9.5 min
 S25   3500b81    make signoff-1.0 in the working tree         SIGNOFF PASS pimd, 31 pass; figures as S18's
 S26   3500b81    make signoff-2.0 in the working tree         SIGNOFF PASS pimd_153, 32 pass; figures as S18's
 S27   3500b81    make signoff-2.1 in the working tree         SIGNOFF PASS pimd_spare, 32 pass; figures as S18's
