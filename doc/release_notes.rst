@@ -145,8 +145,10 @@ apart by software.
 Run S23, ``make signoff-2.2 SIGNOFF_FLAGS_2_2=--record`` in the working tree
 at commit 5f83522 on layout L9, passed the project's own checks of 2.2 and
 ended with SIGNOFF PASS (31 checks), and recorded the figures in
-``runs/signoff.csv`` under ``pimd_metal``. ``make signoff`` of the six
-releases from a clean checkout was not run on this layout. The specification
+``runs/signoff.csv`` under ``pimd_metal``. ``make metal-layout`` in a fresh
+clone of commit 0cd3361 rebuilt the layout's DEF byte for byte (run RP1);
+``make signoff`` of the six releases from a clean checkout was not run on this
+layout. The specification
 and the interface, sections Release 2.2, give the change, and the record `The
 reset guard's flags <../runs/reset_guard.rst>`__ the runs of this layout.
 
@@ -490,8 +492,10 @@ parts of the two can't be told apart by software.
 Run S22, ``make signoff-1.1 SIGNOFF_FLAGS_1_1=--record`` in the working tree
 at commit 9dba794 on layout R5, passed the project's own checks of 1.1 and
 ended with SIGNOFF PASS (30 checks), and recorded the figures in
-``runs/signoff.csv`` under ``pimd_eco``. ``make signoff`` of the six releases
-from a clean checkout was not run on this layout. The interface, section
+``runs/signoff.csv`` under ``pimd_eco``. ``make eco-layout`` in a fresh clone
+of commit 0cd3361 rebuilt the layout's DEF byte for byte (run RP1); ``make
+signoff`` of the six releases from a clean checkout was not run on this
+layout. The interface, section
 Changes from 1.0, lists the differences, and the record `The reset guard's
 flags <../runs/reset_guard.rst>`__ gives the runs.
 

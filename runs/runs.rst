@@ -176,6 +176,8 @@ CR2   6b4caf0    the same for 2.0, on its rebuilt layout      pass, 7 of 7
 CR3   6b4caf0    the same for 2.1, on its rebuilt layout      pass, 7 of 7
 C9    3500b81    make ci in a fresh clone                     21 passed, 0 failed, 24 min beside S25 to S27
 C10   9db5154    make ci in a fresh clone                     21 passed, 0 failed, 9.5 min
+RP1   0cd3361    make layout, eco-layout and metal-layout in  the 1.0, 1.1 (R5) and 2.2 (L9, and its closed
+                 a fresh clone                                layout) DEFs equal the working tree's byte for byte
 S25   3500b81    make signoff-1.0 in the working tree         SIGNOFF PASS pimd, 31 pass; figures as S18's
 S26   3500b81    make signoff-2.0 in the working tree         SIGNOFF PASS pimd_153, 32 pass; figures as S18's
 S27   3500b81    make signoff-2.1 in the working tree         SIGNOFF PASS pimd_spare, 32 pass; figures as S18's
