@@ -848,8 +848,9 @@ flop before the next edge, and the flag is low one edge later. The receiver
 acts only if it still shows no reset:
 
 * The core waits three more clk_core cycles after it samples a request's held
-  data, and the sequencer three more after it copies the settings with a
-  command. The core issues the request, and the sequencer starts the command
+  data, and the sequencer three more after it samples a command, whose
+  settings it copies at the sample (one cycle after it in the 153.6 MHz
+  grade). The core issues the request, and the sequencer starts the command
   and keeps the settings copy, only if ``pclk_domain_ready`` stayed high in
   all four cycles. Otherwise the request or command is dropped.
 * The pclk side waits two more pclk cycles after it samples the core's answer.
@@ -1653,8 +1654,9 @@ Release 2.2: the capture gap, the grade ID and the reset guard
 Release 2.2 adds the capture-gap bit STATUS[7], reads the grade and revision
 in the ID (Pterosaur-PIMD interface, section Release 2.2) and takes 1.1's
 reset guard (section The reset guard). The RTL, bench and four-state changes
-are patches in eco/ (rtl_2_2.patch, reset_guard.patch, tb_2_2.patch,
-four_state_2_2.patch), applied after 2.0's to a copy in build/metal_22/src.
+are patches in eco/ (rtl_2_2.patch, reset_guard.patch, comments_2_2.patch for
+the sequencer's comments, tb_2_2.patch, four_state_2_2.patch), applied after
+2.0's to a copy in build/metal_22/src.
 
 The RTL change
 --------------

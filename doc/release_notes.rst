@@ -700,8 +700,8 @@ locked limits of the grade. Release 2.1 has 2.0's sources; its spare stage
 builds it in ``build/spare_21``, and ``signoff/pimd_spare.toml`` signs it off
 with the grade's locked limits and a frozen check against the routed 2.0
 layout. Release 2.2 has 2.0's sources with the 2.2 patches in ``eco/``
-(``rtl_2_2.patch``, ``reset_guard.patch``, ``tb_2_2.patch``,
-``four_state_2_2.patch``), in ``build/metal_22/src``. ``make metal-layout``
+(``rtl_2_2.patch``, ``reset_guard.patch``, ``comments_2_2.patch``,
+``tb_2_2.patch``, ``four_state_2_2.patch``), in ``build/metal_22/src``. ``make metal-layout``
 runs the grade's flow and closure (with ``metal_22/config.mk``) and 2.1's
 spare stage on them in ``build/metal_22``, and ``signoff/pimd_metal.toml``
 signs it off with the grade's locked limits and a frozen check of the spared

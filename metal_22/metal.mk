@@ -2,7 +2,7 @@
 
 METAL_BUILD := build/metal_22
 METAL_SRC := $(METAL_BUILD)/src
-METAL_PATCHES := $(GRADE_PATCHES) eco/rtl_2_2.patch eco/reset_guard.patch $(wildcard eco/tb_2_2.patch eco/four_state_2_2.patch)
+METAL_PATCHES := $(GRADE_PATCHES) eco/rtl_2_2.patch eco/reset_guard.patch eco/comments_2_2.patch $(wildcard eco/tb_2_2.patch eco/four_state_2_2.patch)
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
 
 .PHONY: metal-src metal-bench-signoff
