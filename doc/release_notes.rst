@@ -470,6 +470,11 @@ additions:
   cycle later, since the settings copies load a cycle later. Outside test
   mode the guard always sees the reset. It was found by reading the RTL and
   is not covered by a test.
+* The opening comment of the sequencer in the 2.0 and 2.1 sources says that
+  the settings are copied with the command's sample. In the grade they are
+  copied one cycle after it, as the specification's section Release 2.0
+  says. The comment is left as released; 2.2 and 2.3 correct it
+  (``eco/comments_2_2.patch``). Synthesis ignores it.
 * The sign-off RTL check leaves two compare points to random cycles: bits of
   the subtraction unit's carry-save tree (``tree_carry_q[0][28]`` and
   ``[29]``) that are constant in every run and are kept only because

@@ -181,4 +181,8 @@ RP1   0cd3361    make layout, eco-layout and metal-layout in  the 1.0, 1.1 (R5) 
 S25   3500b81    make signoff-1.0 in the working tree         SIGNOFF PASS pimd, 31 pass; figures as S18's
 S26   3500b81    make signoff-2.0 in the working tree         SIGNOFF PASS pimd_153, 32 pass; figures as S18's
 S27   3500b81    make signoff-2.1 in the working tree         SIGNOFF PASS pimd_spare, 32 pass; figures as S18's
+NC1   078e9e9    synthesis of 2.2 (make grade-synth with      netlists equal byte for byte with and without the
+                 2.2's patches) and 2.3 (make power-synth),   comments patch (2.2: 6,719,552 bytes, 2.3:
+                 with and without eco/comments_2_2.patch      6,991,303); make guard-test passes on the patched
+                                                              copies
 ===== ========== ============================================ ====================================================
