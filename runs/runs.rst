@@ -185,4 +185,5 @@ NC1   078e9e9    synthesis of 2.2 (make grade-synth with      netlists equal byt
                  2.2's patches) and 2.3 (make power-synth),   comments patch (2.2: 6,719,552 bytes, 2.3:
                  with and without eco/comments_2_2.patch      6,991,303); make guard-test passes on the patched
                                                               copies
+C11   4e884c0    make ci in a fresh clone                     21 passed, 0 failed, 9.3 min
 ===== ========== ============================================ ====================================================
